@@ -1,0 +1,23 @@
+// ============================================================================
+//  sram_tile_map.sv   Tile map store, 2048 words of 39 bits
+// ============================================================================
+
+module sram_tile_map (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata
+);
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
