@@ -160,13 +160,21 @@ module cdc_handshake #(
     if (!dst_running) begin
       req_seen <= 1'b0;
       valid    <= 1'b0;
-      data     <= '0;
     end else begin
       valid <= req_change;
       if (req_change) begin
         req_seen <= req_sync;
-        data     <= held_data;
       end
+    end
+  end
+
+  // Received data is kept through a reset of the source side, which sends
+  // its held value again once the link is up.
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n || !dst_reset_late_n) begin
+      data <= INIT;
+    end else if (dst_running && req_change) begin
+      data <= held_data;
     end
   end
 

@@ -5,9 +5,10 @@
 // Each enable is synchronized on the falling edge of its own clock, so it
 // only changes while that clock is low. The cross-coupling lets one enable
 // rise only after the other has fallen, so the output stays low for at least
-// one low phase of each clock across a switch. There is no reset: from any
-// power-up state the enables settle within two periods of each clock.
-// Every cell is instantiated by name for case analysis and scan exclusion.
+// one low phase of each clock across a switch, however often sel_b changes.
+// There is no reset: from any power-up state the enables settle within four
+// periods of the slower clock. Every cell is instantiated by name for case
+// analysis and scan exclusion.
 
 module clock_glitchfree_mux (
   input  logic clk_a,
@@ -17,6 +18,8 @@ module clock_glitchfree_mux (
 );
 
   logic sel_b_n;
+  logic want_a;
+  logic want_b;
   logic next_a;
   logic next_b;
   logic meta_a_n;
@@ -29,22 +32,37 @@ module clock_glitchfree_mux (
   // ---------------------------------------------------------------------------
   //  Enable requests
   // ---------------------------------------------------------------------------
+
+  // A side may request only while the whole B chain is clear, and the other
+  // way round. Looking at the first flop as well as the enable keeps both
+  // requests from being in flight at once when sel_b changes back before a
+  // switch has finished.
   INVx1_ASAP7_75t_R u_select_inv (
     .A (sel_b),
     .Y (sel_b_n)
   );
 
-  // next_a = ~sel_b & ~enable_b
-  NOR2x1_ASAP7_75t_R u_next_a (
+  NOR2x1_ASAP7_75t_R u_want_a (
     .A (sel_b),
     .B (enable_b),
+    .Y (want_a)
+  );
+
+  AND2x2_ASAP7_75t_R u_next_a (
+    .A (want_a),
+    .B (meta_b_n),
     .Y (next_a)
   );
 
-  // next_b = sel_b & ~enable_a
-  NOR2x1_ASAP7_75t_R u_next_b (
+  NOR2x1_ASAP7_75t_R u_want_b (
     .A (sel_b_n),
     .B (enable_a),
+    .Y (want_b)
+  );
+
+  AND2x2_ASAP7_75t_R u_next_b (
+    .A (want_b),
+    .B (meta_a_n),
     .Y (next_b)
   );
 
