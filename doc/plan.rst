@@ -381,9 +381,11 @@ stays as a clean copy. A read of a word that is in the register, clean or
 dirty, is served from it, and so is any read of a word that an older span
 is still merging. A new word for a bank whose register is dirty with
 another address and whose bank is read in that cycle stalls the input for
-one cycle while the register drains. The bank of a row is the row modulo 8,
-so one bank is read in two consecutive cycles only by a one-row column pair
-that starts on an odd part. The workload run reports every such stall.
+one cycle while the register drains. A read served by forwarding does not
+use the bank. The bank of a row is the row modulo 8, so one bank is read for
+two different words in consecutive cycles only by a one-row column pair that
+starts on an odd part, by a column of 8k + 1 rows, or across a segment
+boundary. The reference model counts one such stall in the workload case.
 
 The line fetcher uses bank cycles that the spans leave free. After it has
 waited 8 cycles for one bank, the spans stall until it is served. A fetch
