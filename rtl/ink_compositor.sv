@@ -133,6 +133,14 @@ module ink_compositor
   // hresetn is released on an hclk edge by the system
   assign bus_reset_n = hresetn;
 
+  // The other domains see the bus reset from a register, so their
+  // synchronizers get a bounded path from one flop.
+  logic bus_reset_q;
+
+  always_ff @(posedge bus_clk) begin
+    bus_reset_q <= hresetn;
+  end
+
   // each domain's reset, seen by the other two
   logic core_ok_bus;
   logic core_ok_pixel;
@@ -145,8 +153,8 @@ module ink_compositor
   sync_bit #(.WIDTH(1)) u_core_ok_pixel (.clk(pixel_clk), .d(core_reset_n),  .q(core_ok_pixel));
   sync_bit #(.WIDTH(1)) u_pixel_ok_core (.clk(core_clk),  .d(pixel_reset_n), .q(pixel_ok_core));
   sync_bit #(.WIDTH(1)) u_pixel_ok_bus  (.clk(bus_clk),   .d(pixel_reset_n), .q(pixel_ok_bus));
-  sync_bit #(.WIDTH(1)) u_bus_ok_core   (.clk(core_clk),  .d(bus_reset_n),   .q(bus_ok_core));
-  sync_bit #(.WIDTH(1)) u_bus_ok_pixel  (.clk(pixel_clk), .d(bus_reset_n),   .q(bus_ok_pixel));
+  sync_bit #(.WIDTH(1)) u_bus_ok_core   (.clk(core_clk),  .d(bus_reset_q),   .q(bus_ok_core));
+  sync_bit #(.WIDTH(1)) u_bus_ok_pixel  (.clk(pixel_clk), .d(bus_reset_q),   .q(bus_ok_pixel));
 
   // ==========================================================================
   //  Pass-through stages

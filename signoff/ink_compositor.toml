@@ -32,3 +32,99 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+#  Modes
+# ----------------------------------------------------------------------------
+# Each mode file sources the shared constraints beside it.
+
+[[mode]]
+name = "func120"
+sdc  = ["constraints/func120.sdc"]
+
+[[mode]]
+name = "func60"
+sdc  = ["constraints/func60.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+#  Crossings
+# ----------------------------------------------------------------------------
+# The functional modes only. Shift runs every chain on scan_clk, and the
+# clock mux synchronizers there see no case analysis.
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.reset_meta"]
+modes  = ["func120", "func60"]
+reason = "core reset input, asserted and released at any time, taken by the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n"]
+to     = ["u_pixel_reset_sync.reset_meta"]
+modes  = ["func120", "func60"]
+reason = "pixel reset input, asserted and released at any time, taken by the pixel domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.reset_out", "u_pixel_reset_sync.reset_out", "bus_reset_q"]
+to     = ["u_core_ok_*.sync_meta", "u_pixel_ok_*.sync_meta", "u_bus_ok_*.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "each domain's reset reaches the other two through two-flop synchronizers, which clear the handshakes at both ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pix_sel_lo", "u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+to     = ["u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+gated_by = ["pix_sel_lo", "u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+modes  = ["func120", "func60"]
+reason = "glitch-free pixel clock mux: each side's falling-edge synchronizer takes the select, gated by the first flop of the other side so that one enable rises only after the other has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lines.gray_q"]
+to     = ["u_line_gray_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "free-running Gray count of lines, of which one bit changes a line; the 700 ps bound keeps the bits within one core period as sampled"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pool_event", "u_tiles.online"]
+to     = ["u_status_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "store online level and pool exhaustion toggle, each read by the bus side only after synchronization"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_q"]
+to     = ["u_blend_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "blend enable level, sampled by the pixel domain at each frame start"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*.req_toggle", "u_*.ack_toggle"]
+to     = ["u_*.u_req_sync.sync_meta", "u_*.u_ack_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "request and acknowledge toggles of the handshakes between the core, bus and pixel domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_*.held_data", "u_cmd_bus_to_core.held_back"]
+modes  = ["func120", "func60"]
+reason = "held data of the handshakes, which changes only with its toggle and is loaded on the far side once that toggle has been synchronized"
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout flow, and functional operation holds scan_en and test_mode low"
