@@ -421,8 +421,11 @@ writes empty lines.
 8.1 Schedule
 ------------
 
-When the beam moves to line B, the fetcher fetches line n = B + 1, or line 0
-when B + 1 equals a known L. A line number of 2,048 or more is not fetched.
+When the beam moves to line B, the fetcher fetches line n = B + 1, or
+B + 1 - L when B + 1 is at least a known L. Between the last hsync of a
+frame and the crossing of the next frame start the beam reads L, which is
+line 0 of the next frame, so line 1 is fetched then. A line number of 2,048
+or more is not fetched.
 A new line that comes while a fetch is running is started once the running
 fetch ends. For each tile of the tile row n / 32 the fetcher reads the map
 word, and for a mapped tile reads row n mod 32 from its bank, then writes two

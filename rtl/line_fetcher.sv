@@ -60,6 +60,7 @@ module line_fetcher
   // ==========================================================================
   //  Line schedule
   // ==========================================================================
+  logic [LINE_W:0]       line_after;
   logic [LINE_W:0]       next_line;
   logic                  next_wraps;
   logic                  next_valid;
@@ -67,8 +68,11 @@ module line_fetcher
   logic [PANEL_LINE_W-1:0]  pending_line;
   logic                  start;
 
-  assign next_wraps = (frame_lines != '0) && ((beam_line + 1'b1) == frame_lines);
-  assign next_line  = next_wraps ? '0 : ({1'b0, beam_line} + 1'b1);
+  // The beam reads the frame's line count or more between the last hsync and
+  // the frame start crossing, and is then on line 0 of the next frame.
+  assign line_after = {1'b0, beam_line} + 1'b1;
+  assign next_wraps = (frame_lines != '0) && (line_after >= {1'b0, frame_lines});
+  assign next_line  = next_wraps ? (line_after - {1'b0, frame_lines}) : line_after;
   assign next_valid = line_start && beam_valid && (next_line < (LINE_W + 1)'(PANEL_HEIGHT));
   assign start      = (state == ST_IDLE) && pending_valid;
 

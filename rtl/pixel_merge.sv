@@ -602,9 +602,10 @@ module pixel_merge
     end
   end
 
-  assign comp_pix   = pix6_q;
-  assign comp_de    = de6_q;
-  assign comp_hsync = hsync6_q;
-  assign comp_vsync = vsync6_q;
+  // low from the edge at which the synchronized reset takes effect
+  assign comp_pix   = pix6_q & {60{rst_n}};
+  assign comp_de    = de6_q & rst_n;
+  assign comp_hsync = hsync6_q & rst_n;
+  assign comp_vsync = vsync6_q & rst_n;
 
 endmodule

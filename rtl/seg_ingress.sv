@@ -34,7 +34,7 @@ module seg_ingress
   logic        skid_valid_next;
   logic        box_ready;
 
-  assign take            = seg_valid & ready_q;
+  assign take            = seg_valid & seg_ready;
   assign main_pop        = main_valid_q & box_ready;
   assign main_free       = !main_valid_q | main_pop;
   assign skid_valid_next = main_free ? (skid_valid_q & take) : (skid_valid_q | take);
@@ -61,7 +61,8 @@ module seg_ingress
     end
   end
 
-  assign seg_ready = ready_q;
+  // gated on the edge at which the synchronized reset takes effect
+  assign seg_ready = ready_q & rst_n;
 
   // ==========================================================================
   //  Descriptor fields

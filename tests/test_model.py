@@ -435,6 +435,8 @@ def test_retire_clears_and_frees():
 def test_line_schedule():
     assert line_to_fetch(10, 0) == 11
     assert line_to_fetch(10, 11) == 0
+    assert line_to_fetch(11, 11) == 1
+    assert line_to_fetch(12, 11) == 2
     assert line_to_fetch(2046, 0) == 2047
     assert line_to_fetch(2047, 0) is None
     assert line_to_fetch(3000, 0) is None

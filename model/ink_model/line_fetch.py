@@ -15,8 +15,8 @@ MACRO_WORDS = 2 * HALF_WORDS
 
 def line_to_fetch(beam_line, line_count):
     line = beam_line + 1
-    if line_count and line == line_count:
-        line = 0
+    if line_count and line >= line_count:
+        line -= line_count
     if line >= PANEL_HEIGHT:
         return None
     return line
