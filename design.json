@@ -68,7 +68,7 @@
   "macros": ["fakeram7_2048x39", "fakeram7_128x64", "fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.mk",
     "sdc": ["constraints/func120.sdc", "constraints/func60.sdc", "constraints/shift.sdc"]
   },
   "goal": {"figure": "bench_insert_rate_pct", "claimed": null},
