@@ -286,11 +286,12 @@ module pixel_merge_tb;
     reset_edge[edge_count] = !rst_n;
   end
 
-  // comp_* after edge m carry the input sampled at edge m - 5
+  // comp_* after edge m carry the input sampled at edge m - 5, and are low
+  // while the synchronized reset is low
   always @(negedge clk) begin
     int sample;
     sample = edge_count - 5;
-    if (reset_edge.exists(edge_count) && reset_edge[edge_count]) begin
+    if ((reset_edge.exists(edge_count) && reset_edge[edge_count]) || !rst_n) begin
       check({comp_pix, comp_de, comp_hsync, comp_vsync} == '0, "comp_* low in reset");
     end else if (expect_pix.exists(sample)) begin
       checked++;
