@@ -33,7 +33,7 @@ Panel                         2732 x 2048 pixels
 Tile                          32 x 32 pixels, 86 x 64 tiles
 Coverage                      4 bits a pixel, merged by maximum
 Pool                          64 tile slots in eight 256x128 banks
-Lanes (``LANES``)             16 (8 is the other legal value)
+Lanes (``LANES``)             8, set from the trial synthesis (16 is legal)
 Queue                         16 entries in flip-flops
 Pixel pipeline                two 30-bit RGB pixels a clock, 6 clocks
 ============================  ==========================================

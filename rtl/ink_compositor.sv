@@ -5,7 +5,7 @@
 module ink_compositor
   import ink_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   // core clock and stream
   input  logic         clk_core,
