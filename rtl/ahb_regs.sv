@@ -377,7 +377,11 @@ module ahb_regs
     if (!rst_n) begin
       palette_q <= '0;
     end else if (palette_write) begin
-      palette_q[palette_entry] <= hwdata[29:0];
+      for (int entry = 0; entry < 16; entry++) begin
+        if (palette_entry == 4'(entry)) begin
+          palette_q[entry] <= hwdata[29:0];
+        end
+      end
     end
   end
 

@@ -333,7 +333,11 @@ module line_fetcher
       if (group_last) begin
         color_acc <= '0;
       end else begin
-        color_acc[4*tile_tx[3:0] +: 4] <= tile_color;
+        for (int nibble = 0; nibble < 16; nibble++) begin
+          if (tile_tx[3:0] == 4'(nibble)) begin
+            color_acc[4*nibble +: 4] <= tile_color;
+          end
+        end
       end
     end
   end
@@ -346,8 +350,9 @@ module line_fetcher
     end else if (tile_valid && group_last) begin
       color_valid                   <= 1'b1;
       color_index                   <= tile_tx[6:4];
-      color_word                    <= color_acc;
-      color_word[4*tile_tx[3:0] +: 4] <= tile_color;
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        color_word[4*nibble +: 4] <= (tile_tx[3:0] == 4'(nibble)) ? tile_color : color_acc[4*nibble +: 4];
+      end
     end else if (color_written) begin
       color_valid <= 1'b0;
     end

@@ -152,8 +152,12 @@ module pixel_merge
     end else if (!core_ok) begin
       tag_valid_q <= '0;
     end else if (fill_valid) begin
-      tag_valid_q[fill_half] <= 1'b1;
-      tag_line_q[fill_half]  <= fill_tag[LINE_W-1:0];
+      for (int half = 0; half < 2; half++) begin
+        if (fill_half == 1'(half)) begin
+          tag_valid_q[half] <= 1'b1;
+          tag_line_q[half]  <= fill_tag[LINE_W-1:0];
+        end
+      end
     end
   end
 

@@ -729,15 +729,23 @@ module tile_manager
     end else if (cache_flush) begin
       cache_valid  <= '0;
     end else if (cache_fill) begin
-      cache_valid[cache_victim] <= 1'b1;
-      cache_victim              <= cache_victim + 1'b1;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (cache_victim == entry[$clog2(CACHE_ENTRIES)-1:0]) begin
+          cache_valid[entry] <= 1'b1;
+        end
+      end
+      cache_victim <= cache_victim + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cache_fill) begin
-      cache_tile[cache_victim] <= {op_ty, op_tx};
-      cache_slot[cache_victim] <= fill_slot;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (cache_victim == entry[$clog2(CACHE_ENTRIES)-1:0]) begin
+          cache_tile[entry] <= {op_ty, op_tx};
+          cache_slot[entry] <= fill_slot;
+        end
+      end
     end
   end
 
