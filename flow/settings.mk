@@ -50,3 +50,51 @@ export SYNTH_TIEHI       ?= TIEHIx1_ASAP7_75t_$(FLOP_VT) H
 export SYNTH_TIELO       ?= TIELOx1_ASAP7_75t_$(FLOP_VT) L
 export SYNTH_BUFFER      ?= BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 export SLVT_MAX_PCT      ?= 32
+
+# ----------------------------------------------------------------------------
+#  Floorplan
+# ----------------------------------------------------------------------------
+# Sizes in um. The outline follows from the netlist: the core holds the
+# cells (scan flops counted) and the macros at FP_UTILIZATION.
+export FP_UTILIZATION        ?= 0.53
+export FP_ASPECT             ?= 2.0
+export FP_MARGIN             ?= 2.16
+export FP_CORRIDOR           ?= 24
+export FP_CORRIDOR_AT        ?= 0.5
+export FP_BANK_CHANNEL       ?= 15
+export FP_EAST_STRIP         ?= 15
+export FP_MIN_GAP            ?= 14
+export FP_HALO               ?= 1.0
+export FP_PIN_HALO           ?= 1.5
+export FP_PIN_STRIP          ?= 3.0
+export FP_PIN_LAYER_H        ?= M4
+export FP_PIN_LAYER_V        ?= M5
+export FP_PIN_PITCH          ?= 0.096
+export FP_PIN_DEPTH          ?= 0.240
+export FP_TAP_DISTANCE       ?= 25
+
+# ----------------------------------------------------------------------------
+#  Placement and timing
+# ----------------------------------------------------------------------------
+# Repair buffers and resized cells stay in LVT and RVT, so that the SLVT share
+# is settled by synthesis alone.
+export MAIN_MODE            ?= func120
+export FREE_SCAN_ENABLE_MODES ?= shift
+export SHIFT_CLOCK          ?= scan_clk
+export REPAIR_TEST_PORTS    ?= scan_en test_mode
+export PLACE_DONT_USE       ?= $(SYNTH_DONT_USE) *_ASAP7_75t_SL
+export PLACE_DENSITY        ?= 0.60
+export PLACE_PAD            ?= 0
+export PLACE_REPAIR_TIMING  ?= 1
+export SCAN_BAND            ?= 5.0
+
+# Signals stay on M1 to M7; the pins' layers and M8 and M9 carry supply only.
+export SIGNAL_LAYERS        ?= M2-M7
+export CLOCK_LAYERS         ?= M4-M7
+
+# ----------------------------------------------------------------------------
+#  Floorplan check
+# ----------------------------------------------------------------------------
+export LIMITS_FILE          ?= signoff/ink_compositor.limits.toml
+export PLACE_UTIL_GROWTH    ?= 15
+export TAP_REACH            ?= 30

@@ -27,9 +27,10 @@ def main():
     parser.add_argument("--env", nargs="*", default=[])
     parser.add_argument("--after", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    argv = sys.argv[1:]
+    split = argv.index("--") if "--" in argv else len(argv)
+    args = parser.parse_args(argv[:split])
+    command = argv[split + 1:]
     if not command:
         sys.exit("stamp: no command for stage " + args.stage)
 

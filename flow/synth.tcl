@@ -33,7 +33,7 @@ delete t:\$print
 # Each flop is named after the register bit that it holds, so that scan,
 # timing reports and the synchronizer rules can find it by its RTL name.
 splitnets
-rename -wire -move-to-cell t:\$_*DFF*
+yosys rename -wire -move-to-cell t:\$_*DFF*
 opt -purge
 
 # ----------------------------------------------------------------------------

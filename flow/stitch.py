@@ -1,0 +1,165 @@
+# ============================================================================
+#  stitch.py   Scan chains stitched by location after global placement
+# ============================================================================
+
+import collections
+import fnmatch
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import design_rules as rules
+
+env = os.environ
+flow_dir = env["FLOW_DIR"]
+band = float(env["SCAN_BAND"])
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.path.join(flow_dir, "4_1_global.odb"))
+block = design.getBlock()
+db = tech.getDB()
+dbu = block.getDbUnitsPerMicron()
+masters = {master.getName(): master for lib in db.getLibs() for master in lib.getMasters()}
+
+
+def fail(message):
+    print(f"[ERROR FLOW] {message}")
+    sys.exit(1)
+
+
+def center(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2.0 / dbu, (box.yMin() + box.yMax()) / 2.0 / dbu
+
+
+# ----------------------------------------------------------------------------
+#  Scan flops by domain
+# ----------------------------------------------------------------------------
+domains = collections.defaultdict(list)
+for inst in block.getInsts():
+    prop = odb.dbStringProperty_find(inst, "scan_domain")
+    if prop is not None:
+        if not inst.isPlaced():
+            fail(f"scan flop {inst.getName()} is not placed")
+        domains[prop.getValue()].append(inst)
+for domain in rules.CHAINS:
+    if len(domains[domain]) < rules.CHAINS[domain]:
+        fail(f"domain {domain} has {len(domains[domain])} scan flops")
+
+
+# ----------------------------------------------------------------------------
+#  Chain order
+# ----------------------------------------------------------------------------
+# A domain's flops are cut into equal horizontal stripes, one a chain, and
+# each stripe is walked in a serpentine over bands of SCAN_BAND um.
+def chain_orders(flops, count):
+    flops = sorted(flops, key=lambda inst: (center(inst)[1], center(inst)[0]))
+    size, extra = divmod(len(flops), count)
+    chains, start = [], 0
+    for index in range(count):
+        stripe = flops[start:start + size + (1 if index < extra else 0)]
+        start += len(stripe)
+        bottom = center(stripe[0])[1]
+
+        def walk(inst):
+            x, y = center(inst)
+            row = int((y - bottom) / band)
+            return row, x if row % 2 == 0 else -x
+
+        chains.append(sorted(stripe, key=walk))
+    return chains
+
+
+def is_first_stage(inst):
+    return fnmatch.fnmatchcase(inst.getName(), rules.SYNC_FIRST_STAGE)
+
+
+# ----------------------------------------------------------------------------
+#  Stitching
+# ----------------------------------------------------------------------------
+def output_net(inst, index):
+    iterm = inst.findITerm("QN")
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"scan_chain_{index}_{inst.getId()}")
+        iterm.connect(net)
+    return net
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        fail(f"no port {name}")
+    return bterm
+
+
+rows = []
+buffer_master = masters[f"BUFx2_ASAP7_75t_{env['FLOP_VT']}"]
+for domain, ports in rules.CHAIN_PORTS.items():
+    for index, chain in zip(ports, chain_orders(domains[domain], rules.CHAINS[domain])):
+        # No chain ends on a synchronizer's first stage
+        if is_first_stage(chain[-1]):
+            for position in range(len(chain) - 2, -1, -1):
+                if not is_first_stage(chain[position]):
+                    chain.append(chain.pop(position))
+                    break
+        if is_first_stage(chain[-1]):
+            fail(f"chain {index} can only end on a synchronizer")
+
+        scan_in = port_net(f"scan_in[{index}]")
+        net = scan_in.getNet()
+        if net is None:
+            net = odb.dbNet_create(block, f"scan_in[{index}]")
+            scan_in.connect(net)
+        length = 0.0
+        previous = None
+        for inst in chain:
+            inst.findITerm("SI").connect(net)
+            if previous is not None:
+                (x0, y0), (x1, y1) = center(previous), center(inst)
+                length += abs(x1 - x0) + abs(y1 - y0)
+            net = output_net(inst, index)
+            previous = inst
+
+        # Scan output: the last flop's net, through a buffer where that net
+        # already drives a port
+        scan_out = port_net(f"scan_out[{index}]")
+        old_net = scan_out.getNet()
+        scan_out.disconnect()
+        if net.getBTerms():
+            buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{index}")
+            buffer.findITerm("A").connect(net)
+            net = odb.dbNet_create(block, f"scan_out_{index}")
+            buffer.findITerm("Y").connect(net)
+        scan_out.connect(net)
+        if old_net is not None and not old_net.getBTerms():
+            loads = [iterm for iterm in old_net.getITerms() if iterm.isInputSignal()]
+            if not loads:
+                for iterm in list(old_net.getITerms()):
+                    driver = iterm.getInst()
+                    iterm.disconnect()
+                    if all(term.getNet() is None for term in driver.getITerms()
+                           if term.getSigType() not in ("POWER", "GROUND")):
+                        odb.dbInst_destroy(driver)
+                odb.dbNet_destroy(old_net)
+        rows.append((index, domain, len(chain), chain[0].getName(), chain[-1].getName(), length))
+
+# ----------------------------------------------------------------------------
+#  Report
+# ----------------------------------------------------------------------------
+lines = ["Scan chain report", "", "Chains as stitched after global placement:", ""]
+lines.append(f"{'chain':>5s} {'domain':8s} {'flops':>6s} {'length um':>10s}  first / last")
+for index, domain, count, first, last, length in rows:
+    lines.append(f"{index:5d} {domain:8s} {count:6d} {length:10.0f}  {first} / {last}")
+lines.append("")
+lines.append(f"scan flops stitched: {sum(row[2] for row in rows)}")
+report = "\n".join(lines) + "\n"
+with open(os.path.join(flow_dir, "reports", "scan_chains.rpt"), "w") as handle:
+    handle.write(report)
+print(report)
+
+design.writeDb(os.path.join(flow_dir, "4_2_stitch.odb"))
