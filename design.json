@@ -34,7 +34,7 @@
     {"port": "hclk",     "period_ns": 4.0,    "target_ns": 4.0},
     {"port": "pix_hi",   "period_ns": 2.8344, "target_ns": 2.8344},
     {"port": "pix_lo",   "period_ns": 5.6689, "target_ns": 5.6689},
-    {"port": "scan_clk", "period_ns": null,   "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0,   "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

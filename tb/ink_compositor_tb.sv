@@ -206,28 +206,39 @@ module ink_compositor_tb;
   // ==========================================================================
   real core_half = 0.4444;
 
+  // functional clocks stop low while their flag is clear
+  bit  core_run  = 1'b1;
+  bit  bus_run   = 1'b1;
+  bit  pixel_run = 1'b1;
+  bit  scan_run  = 1'b0;
+
   initial begin : core_clock
     real period_ns;
     period_ns = 0.8888;
     void'($value$plusargs("period_ns=%f", period_ns));
     core_half = period_ns / 2.0;
     #0.1;
-    forever #(core_half) clk_core = ~clk_core;
+    forever #(core_half) clk_core = core_run ? ~clk_core : 1'b0;
   end
 
   initial begin : bus_clock
     #0.7;
-    forever #2.0 hclk = ~hclk;
+    forever #2.0 hclk = bus_run ? ~hclk : 1'b0;
   end
 
   initial begin : pixel_clock_hi
     #0.4;
-    forever #1.4172 pix_hi = ~pix_hi;
+    forever #1.4172 pix_hi = pixel_run ? ~pix_hi : 1'b0;
   end
 
   initial begin : pixel_clock_lo
     #1.1;
-    forever #2.83445 pix_lo = ~pix_lo;
+    forever #2.83445 pix_lo = pixel_run ? ~pix_lo : 1'b0;
+  end
+
+  initial begin : scan_clock
+    #0.3;
+    forever #5.0 scan_clk = scan_run ? ~scan_clk : 1'b0;
   end
 
   // ==========================================================================
@@ -2037,11 +2048,26 @@ module ink_compositor_tb;
     watchdog_ns = 300000.0;
     bring_up(1'b0, 1'b0, 1'b1);
 
+    // Insertion order in a full queue, with no beam. A long capsule holds the
+    // walker while 15 dots far away and a chain of short strokes along tile
+    // row 1 fill the queue, so each stroke waits as an arrival. All have the
+    // same top and must be drawn in arrival order. Stroke k reaches into tile
+    // k + 1, which therefore takes the colour of stroke k.
+    send(heavy_at(40, 11));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 15; i++) send(seg_dot(2000 + 8 * i, 48, 32, 12));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 7; k++) send(seg_hline(32 * k + 20, 32 * k + 44, 48, 32, k + 1));
+    wait_taken(23, 5000.0);
+    wait_idle_stream(5000.0);
+    wait_core(2000);
+
     // A stroke over tiles (0, 0) to (2, 0). The middle tile is retired while
     // the stroke's spans are in flight, so all of them are cleared with it.
     stroke = seg_pack(16 * 16 + 8, 16 * 15 + 8, 511, 0, 511, 2);
+    n      = seg_taken;
     send(stroke);
-    wait_taken(1, 5000.0);
+    wait_taken(n + 1, 5000.0);
     wait_core(80);
     reg_write(A_RETIRE, 32'(tile_index(1, 0)));
     expect_reg(A_STATUS, ST_CMD, ST_CMD, "CMD_BUSY while the stroke is drawn");
@@ -2092,6 +2118,7 @@ module ink_compositor_tb;
     longint      release_pos;
     longint      online_pos;
     bit          ok;
+    int          n;
     watchdog_ns = 200000.0;
     core_rst_n     = 1'b0;
     pix_rst_n      = 1'b0;
@@ -2347,6 +2374,32 @@ module ink_compositor_tb;
     reg_checks += 4;
     wait_status(32'hFFFF_FFFF, ST_UP, 2000.0, "STATUS after hresetn");
     check(irq === 1'b0, "irq high without an exhaustion");
+
+    // A bus reset repeats no command. Tile (9, 2) is retired and drawn again
+    // before each of two bus resets, and its dirty bit must stay set. Each
+    // round sends two commands, and the second round one more ahead of its
+    // retire, so the request toggle is high at one of the bus resets.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) expect_reg(A_DIRTY + 12'h20, 32'hFFFF_FFFF, model_dirty_word(4)[31:0],
+                                 "dirty bits of tile row 2 before the second round");
+      n = seg_taken;
+      send(seg_dot(9 * 32 + 16, 2 * 32 + 16, 64, 3));
+      wait_taken(n + 1, 5000.0);
+      wait_core(400);
+      reg_write(A_RETIRE, 32'(tile_index(9, 2)));
+      wait_cmd_idle(5000.0, "retire of tile (9, 2)");
+      model_retire(tile_index(9, 2));
+      send(seg_dot(9 * 32 + 16, 2 * 32 + 16, 64, 3));
+      wait_taken(n + 2, 5000.0);
+      wait_core(400);
+      bus_reset_pulse(8, 0);
+      wait_status(32'hFFFF_FFFF, ST_UP, 2000.0, "STATUS after a bus reset behind a retire");
+      wait_core(2000);
+      expect_reg(A_DIRTY + 12'h20, 32'hFFFF_FFFF, model_dirty_word(4)[31:0],
+                 $sformatf("dirty bits of tile row 2 after bus reset %0d", round));
+      check(model_dirty_word(4)[9], "reference store lost tile (9, 2)");
+    end
     require(reg_checks, 300, "register values");
   endtask
 
@@ -2366,11 +2419,26 @@ module ink_compositor_tb;
         send(seg_dot(32 * tx + 16, 32 * ty + 16, 320, tx + 8 * ty));
     wait_taken(16, 20000.0);
     wait_core(4000);
+
+    // Strokes clamped at the top edge, each followed at once by a dot on row
+    // 0 of the same tile, so that the dot merges into words the stroke has
+    // just written. Line 0 is fetched from frame 2 on, once the line count is
+    // known.
+    send(seg_pack(16 * 200 + 8, 8, 0, 120, 16, 6));
+    send(seg_dot(212, 0, 32, 6));
+    send(seg_pack(16 * 232 + 8, 8, 0, 120, 16, 7));
+    send(seg_dot(244, 0, 32, 7));
+    send(seg_pack(16 * 236 + 8, 8, 0, 120, 16, 7));
+    send(seg_dot(228, 0, 48, 7));
+    wait_taken(22, 5000.0);
+    wait_core(400);
     video_start();
     ref_from_model(0);
     /*verilator unroll_disable*/
     for (int f = 0; f <= 2; f++) expect_frame(f, EXP_INK);
     expect_frame(3, EXP_NONE);
+    expect_rows(0, 3, 0, 0, EXP_EITHER);
+    expect_rows(1, 3, 0, 0, EXP_EITHER);
 
     // commit in frame 0, then change the working copy before vertical blanking
     make_palette(1);
@@ -2409,6 +2477,7 @@ module ink_compositor_tb;
   task automatic run_resets();
     logic [31:0] data;
     logic [63:0] probe;
+    logic [63:0] column [2];
     logic [63:0] short_dot;
     seg_t        s;
     int          n;
@@ -2428,22 +2497,38 @@ module ink_compositor_tb;
     model_draw(mark(1));
     model_draw(probe);
     ref_from_model(0);
+
+    // Frame 0 also has a column down region 3, so both line-buffer halves
+    // hold ink when the core reset comes.
+    column[0] = seg_vline(224, 0, 31, 48, 4);
+    column[1] = seg_vline(224, 32, WIN_H - 1, 48, 4);
+    model_draw(column[0]);
+    model_draw(column[1]);
+    ref_from_model(1);
+    frame_uses(0, 1);
+    frame_uses(1, 0);
     model_reset();
 
     bring_up(1'b1, 1'b0, 1'b1);
     reg_write(A_MARGIN, 32'd12);
     send(mark(0));
     send(mark(1));
-    wait_taken(2, 5000.0);
+    send(column[0]);
+    send(column[1]);
+    wait_taken(4, 5000.0);
     /*verilator unroll_disable*/
-    for (int r = 0; r < REGIONS; r++) expect_rows(0, r, 0, WIN_H - 1, (r < 2) ? EXP_INK : EXP_NONE);
+    for (int r = 0; r < REGIONS; r++) expect_rows(0, r, 0, WIN_H - 1, (r != 2) ? EXP_INK : EXP_NONE);
+    expect_rows(0, 3, 0, 1, EXP_EITHER);
 
     // ------------------------------------------------------------------------
     //  core_rst_n alone in frame 0
     // ------------------------------------------------------------------------
     // The walker is kept busy so that a retire is outstanding and a dirty read
     // waits behind it. Short segments are offered through the reset edge.
-    wait_video(0, 20, 30);
+    // Line 21 puts the reset after an odd number of line fetches, so a fill
+    // toggle kept through the reset would show as a stale tag for line 0 of
+    // frame 1, where the column's ink is still in the line buffer.
+    wait_video(0, 21, 30);
     far_auto = 1'b1;
     wait_core(300);
     far_auto = 1'b0;
@@ -2487,7 +2572,8 @@ module ink_compositor_tb;
     check(ahb_res[0].done && !ahb_res[0].err && ahb_res[0].waits == 0,
           "STATUS read right after core_rst_n release");
     /*verilator unroll_disable*/
-    for (int r = 0; r < 2; r++) begin
+    for (int r = 0; r < REGIONS; r++) begin
+      if (r == 2) continue;
       expect_rows(0, r, reset_line, reset_line + 1, EXP_ANY);
       expect_rows(0, r, reset_line + 2, WIN_H - 1, EXP_NONE);
     end
@@ -2778,7 +2864,140 @@ module ink_compositor_tb;
     axi_ready_pct = 100;
     wait_core(20);
     check(axi_queue.size() == 0, $sformatf("%0d beats never left", axi_queue.size()));
+    scan_clock_run();
     require(beat_checks, 1000, "pass-through beats");
+  endtask
+
+  // ==========================================================================
+  //  Test mode
+  // ==========================================================================
+  // One AHB transfer clocked by scan_clk, with no other transfer in flight
+  task automatic scan_ahb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit ok);
+    int waits;
+    @(negedge scan_clk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = T_NONSEQ;
+    ahb_haddr  = addr;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+    @(negedge scan_clk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = T_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    waits      = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < 16) begin
+      @(negedge scan_clk);
+      waits++;
+    end
+    rdata = ahb_hrdata;
+    ok    = (ahb_hreadyout === 1'b1) && (ahb_hresp === 1'b0);
+    @(negedge scan_clk);
+  endtask
+
+  // The functional clocks are stopped low and scan_clk is low when test_mode
+  // rises. scan_clk with scan_en low then clocks the core, bus and pixel
+  // domains, so beats, pixels and register transfers move on scan_clk alone.
+  task automatic scan_clock_run();
+    beat_t       sent [$];
+    beat_t       beat_in;
+    beat_t       beat_out;
+    beat_t       want;
+    logic [59:0] pix_hist [8];
+    bit          de_hist  [8];
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          in_pend;
+    bit          out_pend;
+    bit          ok;
+    int          moved;
+    int          pixel_bad;
+
+    axi_on = 1'b0;
+    wait_core(8);
+    core_run  = 1'b0;
+    bus_run   = 1'b0;
+    pixel_run = 1'b0;
+    #20;
+    check(clk_core === 1'b0 && hclk === 1'b0 && pix_hi === 1'b0 && pix_lo === 1'b0 &&
+          scan_clk === 1'b0, "clocks not low before test_mode rises");
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    #20;
+    scan_run  = 1'b1;
+
+    // pass-through beats and pixels, one a scan clock
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      pix_hist[i] = '0;
+      de_hist[i]  = 1'b0;
+    end
+    axiw_rvalid = 1'b0;
+    axie_rready = 1'b1;
+    in_pend     = 1'b0;
+    out_pend    = 1'b0;
+    moved       = 0;
+    pixel_bad   = 0;
+    /*verilator unroll_disable*/
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge scan_clk);
+      if (in_pend) begin
+        sent.push_back(beat_in);
+        axiw_rvalid = 1'b0;
+      end
+      if (out_pend) begin
+        moved++;
+        checks++;
+        if (sent.size() == 0) begin
+          fail("test mode: pass-through beat given with none expected");
+        end else begin
+          want = sent.pop_front();
+          if (beat_out.data !== want.data || beat_out.id !== want.id ||
+              beat_out.resp !== want.resp || beat_out.last !== want.last)
+            fail($sformatf("test mode: pass-through beat %0d changed or out of order", moved));
+        end
+      end
+      checks++;
+      if (comp_de !== de_hist[(cycle + 2) % 8] || comp_hsync !== 1'b0 || comp_vsync !== 1'b0 ||
+          (de_hist[(cycle + 2) % 8] && comp_pix !== pix_hist[(cycle + 2) % 8]))
+        pixel_bad++;
+
+      // inputs for the next rising edge
+      if (!axiw_rvalid && cycle < 48) begin
+        beat_in     = axi_new_beat();
+        axiw_rdata  = beat_in.data;
+        axiw_rid    = beat_in.id;
+        axiw_rresp  = beat_in.resp;
+        axiw_rlast  = beat_in.last;
+        axiw_rvalid = 1'b1;
+      end
+      in_pend  = axiw_rvalid && (axiw_rready === 1'b1);
+      out_pend = (axie_rvalid === 1'b1);
+      beat_out.data = axie_rdata;
+      beat_out.id   = axie_rid;
+      beat_out.resp = axie_rresp;
+      beat_out.last = axie_rlast;
+      base_de    = (cycle % 16) < 12;
+      base_hsync = 1'b0;
+      base_vsync = 1'b0;
+      base_pix   = {28'($urandom()), $urandom()};
+      de_hist[cycle % 8]  = base_de;
+      pix_hist[cycle % 8] = base_pix;
+    end
+    $display("test mode: %0d beats moved, %0d pixel clocks wrong", moved, pixel_bad);
+    check(moved >= 40, $sformatf("test mode: %0d pass-through beats moved in 64 scan clocks", moved));
+    check(pixel_bad == 0, $sformatf("test mode: comp_* differ from base_* %0d clocks earlier in %0d clocks",
+                                    LATENCY, pixel_bad));
+
+    // a palette entry written and read back on scan_clk
+    value = {2'b00, 30'($urandom())};
+    scan_ahb(1'b1, A_PALETTE + 12'h24, value, data, ok);
+    check(ok, "test mode: PALETTE[9] write not OKAY");
+    scan_ahb(1'b0, A_PALETTE + 12'h24, '0, data, ok);
+    check(ok && data === value, $sformatf("test mode: PALETTE[9] reads %h after writing %h", data, value));
+    scan_run = 1'b0;
+    base_de  = 1'b0;
   endtask
 
   // ==========================================================================
