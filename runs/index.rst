@@ -1,0 +1,21 @@
+.. ============================================================================
+..  index.rst   Table of the flow runs
+.. ============================================================================
+
+===========
+Flow runs
+===========
+
+Each run that decided something has a record beside this table. WNS and TNS
+are the setup figures of clk_core at SS in func120 (the worst mode), in ps.
+Hold, overflow and DRC are given once the run reaches the stage that
+measures them.
+
+=====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========
+Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  DRC    Cells        Record
+=====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========
+001    first elaboration           synth     -        -       -      -         -      112,669 (16  001_trial_synthesis.rst
+                                                                                      lanes),
+                                                                                      87,442 (8)
+002    c3e28e6 / e751786           placed    +0.2     0       -      -         -      84,949       002_first_placement.rst
+=====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========

@@ -1,0 +1,88 @@
+# Ink overlay compositor
+
+`ink_compositor` draws the newest stylus strokes of a tablet straight into
+the internal panel's scanout, ahead of the GPU. Segment descriptors from the
+ink predictor are sorted by scan line in a 16-entry queue, rasterized as
+antialiased capsules into a sparse store of 4-bit coverage (a 2048x39 tile
+map, a 128x64 dirty bitmap and eight 256x128 banks), fetched one line ahead
+of the beam into a three-macro double line buffer and blended in palette
+colour over the base pixel stream, two pixels per pixel clock. It is one
+flat ASAP7 block at 1.125 GHz with 13 SRAM macros, closing two panel modes
+(func120 on pix_hi, func60 on pix_lo) behind a glitch-free pixel-clock mux,
+and scan shift, on one layout. It also carries two stages of the display
+fabric's 256-bit read-data channel from its west edge to its east edge.
+
+![placed layout](runs/layout_placed.png)
+
+The design is not signed off. It is placed, and its placed timing meets
+the period at SS in all three modes. Clock trees, routing, GDS and the full
+`signoff` run are still open. The targets are listed below against the
+measured results, with the run and commit that each comes from.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Size | about 50,000 cells | 86,107 synthesized, 84,949 placed (LANES 8) | runs 001, 002 | over the plan, see runs/001 |
+| Setup at SS, func120 / func60 / shift | WNS >= 0 | +0.2 / +0.2 / +2027.5 ps, placed, ideal clocks | run 002 (RTL c3e28e6) | met at placement; routed timing open |
+| Hold at SS and FF | >= 0 | not measured yet | - | open |
+| Uncertainty, port budgets, 700 ps crossing bound | as the limits | SDC accepted by `signoff --early` (sdc 36/36, constrained 26/26, exceptions 3/3) | run 002 database | met before routing |
+| Skew / insertion | 80 ps; 350 ps core, 420 ps pixel | no clock tree yet | - | open |
+| SLVT share | at most 32% | 14.8% of placed cells | run 002 | met |
+| Static IR drop | 3% per rail | not measured yet | - | open |
+| Utilization, outline | 53%, 2:1 | 53.0% at floorplan (53.9% placed), 163.89 x 327.78 um | run 002 | met |
+| Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench run func60 (commit 7e776d0) | met |
+| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload | met |
+| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload | met |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | shortest pulse 1417.2 ps against 1417.2 ps over about 1,800 switches | tests/clock_mux | met |
+| Bench | BENCH PASS in every run | 12 of 12 runs | `signoff --only bench` | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.0% branches | `signoff --only coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | `signoff --only mutants` | open, see signoff/pending |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS | not run | - | open |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/plan.rst | specification: function, arithmetic, clocks, resets, memories, floorplan, budgets |
+| doc/interface.rst | ports, registers, wait states and ordering rules |
+| doc/design_review.rst | review findings and the runs that cover them |
+| doc/integration.rst | what chip integration must provide |
+| runs/ | run table and a record of each run that decided something |
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file (rtl/ink_pkg.sv first) |
+| models/ | simulation models of the four SRAM macros |
+| model/ | Python reference model; model/generate_cases.py writes tests/cases/ |
+| tb/ | self-checking top-level testbench (Verilator) |
+| tests/ | model tests, unit benches, clock-mux simulation, generated cases |
+| constraints/ | SDC of the modes func120, func60 and shift |
+| flow/ | OpenROAD and Yosys stages, OpenDB scripts, checks |
+| signoff/ | sign-off configuration, locked limits and pending items |
+
+## Tools
+
+The project needs the installed EDA tools (Yosys with read_slang, OpenROAD
+and OpenSTA, Verilator 5.046, Icarus Verilog, KLayout), the ASAP7 kit at
+`$PDK_ROOT/asap7` with the platform files at `$FLOW_HOME/platforms/asap7`,
+Python 3 with pytest, and the machine's `signoff` command, which is the
+project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+
+## Test command
+
+```
+make ci
+```
+
+runs the model tests, `signoff run signoff/ink_compositor.toml --only
+lock,design,bench,mutants`, the layout flow through placement (which fails
+on an unconstrained endpoint, an SDC object that matches nothing, an
+illegal macro or an unconnected supply pin), `signoff run --early` on the
+placed database and the floorplan and scan check. `.ci/run` installs what
+it needs and runs it with an empty HOME.
+
+Other targets: `make bench` (the bench's runs outside the sign-off tool),
+`make synth`, `make floorplan`, `make place`, `make check-floorplan`.
+Stages restart from the first one whose inputs changed by content. Thread
+count is pinned by `THREADS` (default 8).
