@@ -268,8 +268,10 @@ Each entry holds the descriptor, its row window and a frame bit. Its key is
 frame sort ahead of entries for the next frame. An insertion places the new
 entry before the first entry whose key is greater, and after every entry
 with an equal key. The insertion takes one cycle: 16 parallel 12-bit
-compares, a select from the compare vector and a shift of the entries. A
-new descriptor is inserted with the current frame parity.
+compares, a select from the compare vector and a shift of the entries. The
+compares are made in an arrival register one cycle ahead and kept in step
+with the entries, so the insert cycle itself is the select and the shift.
+A new descriptor is inserted with the current frame parity.
 
 The insertion port takes one entry a cycle, either from the ingress or a
 re-insertion from the head. A re-insertion has priority, and the ingress
@@ -375,9 +377,10 @@ The merge takes each nibble of the span's part as the maximum of the old and
 new values and keeps the other parts.
 
 Each bank has a one-word write-back register with an address tag and a
-dirty flag. A merged word always goes to its bank's register. A dirty
-register drains into the bank in a cycle with no read of that bank, and
-stays as a clean copy. A read of a word that is in the register, clean or
+dirty flag. A merged word always goes to its bank's register. When its bank
+is free in that cycle the word is also written through and the register
+stays clean. A dirty register drains into the bank in a cycle with no read
+of that bank, and stays as a clean copy. A read of a word that is in the register, clean or
 dirty, is served from it, and so is any read of a word that an older span
 is still merging. A new word for a bank whose register is dirty with
 another address and whose bank is read in that cycle stalls the input for
