@@ -28,5 +28,6 @@ sign-off early                 2.0         lock, placement, sdc, constrained,
 
 The placement figures equal those of run 002 to the last digit, since the
 stages run at a pinned thread count from the same inputs. The run is longer
-than the 20 minutes aimed at, mostly in global placement with timing-driven
-repair (about 11 minutes) and the unit benches' mutant sets.
+than the 20 minutes aimed at, mostly in timing-driven global placement with
+its repair (850 s of the flow's 20.2 minutes; synthesis took 100 s) and the
+unit benches' mutant sets.
