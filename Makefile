@@ -28,8 +28,8 @@ synth:
 	  --env DESIGN_TOP RTL_FILES FLOP_VT LOGIC_VTS SYNTH_LOGIC_LIBS SYNTH_FLOP_LIB \
 	        SYNTH_DONT_USE SYNTH_PERIOD_PS SYNTH_DRIVER_CELL SYNTH_LOAD_FF SLVT_MAX_PCT \
 	  --outputs $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/reports/synth_area.rpt \
-	  -- sh -c 'yosys -q -l $(FLOW_DIR)/logs/synth_yosys.log -c flow/synth.tcl && \
-	            python3 flow/synth_report.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/reports/synth_area.rpt'
+	  -- sh -c 'yosys -q -l "$$FLOW_DIR/logs/synth_yosys.log" -c flow/synth.tcl && \
+	            python3 flow/synth_report.py "$$FLOW_DIR/1_synth.v" "$$FLOW_DIR/reports/synth_area.rpt"'
 
 # ----------------------------------------------------------------------------
 #  Floorplan and power grid
@@ -94,8 +94,8 @@ timing-%: detail_place
 place-image: detail_place
 	@$(STAMP) place_image --dir $(FLOW_DIR) --after detail_place --inputs flow/render.py \
 	  --outputs $(FLOW_DIR)/reports/place.png \
-	  -- klayout -zz -r flow/render.py -rd boxes=$(FLOW_DIR)/reports/place_boxes.txt \
-	     -rd image=$(FLOW_DIR)/reports/place.png
+	  -- sh -c 'klayout -zz -r flow/render.py -rd boxes="$$FLOW_DIR/reports/place_boxes.txt" \
+	            -rd image="$$FLOW_DIR/reports/place.png"'
 
 place: $(foreach mode,$(MODES),timing-$(mode)) place-image
 	@cat $(FLOW_DIR)/reports/place.rpt

@@ -7,6 +7,7 @@ proc flow_path { name } {
 }
 
 proc load_stage { odb } {
+    set_thread_count $::env(THREADS)
     foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
         read_liberty $lib
     }

@@ -3,11 +3,11 @@
 # ============================================================================
 
 import collections
-import fnmatch
 import os
 import sys
 
 import odb
+import openroad
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -15,6 +15,7 @@ import design_rules as rules
 
 env = os.environ
 flow_dir = env["FLOW_DIR"]
+openroad.set_thread_count(int(env["THREADS"]))
 
 tech = Tech()
 design = Design(tech)

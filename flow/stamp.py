@@ -41,9 +41,16 @@ def main():
     stamp_path = os.path.join(stamp_dir, args.stage + ".sha256")
     log_path = os.path.join(log_dir, args.stage + ".log")
 
-    # Digest of everything the stage reads
+    # Digest of everything the stage reads. The thread count is left out,
+    # since it does not change what a stage writes.
+    words = []
+    for word in command:
+        if words and words[-1] == "-threads":
+            words.pop()
+        else:
+            words.append(word)
     digest = hashlib.sha256()
-    digest.update(("command " + " ".join(command) + "\n").encode())
+    digest.update(("command " + " ".join(words) + "\n").encode())
     for path in args.inputs:
         if not os.path.isfile(path):
             sys.exit(f"stamp: {args.stage}: input {path} is missing")

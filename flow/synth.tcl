@@ -20,7 +20,7 @@ foreach lib [concat $::env(SYNTH_CELL_LIBS) $macro_libs] {
 # ----------------------------------------------------------------------------
 #  Design
 # ----------------------------------------------------------------------------
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+read_slang --ignore-assertions --top $top {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
