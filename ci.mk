@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/ink_compositor.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci test-model bench unit function early
+.PHONY: ci test-model bench unit function early scan-shift
 
 # ----------------------------------------------------------------------------
 #  Function
@@ -24,6 +24,7 @@ unit:
 	bash tests/unit/regs_run.sh
 	bash tests/unit/pixel_run.sh
 	bash tests/clock_mux/run.sh
+	bash tests/four_state/run.sh
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -32,6 +33,9 @@ function:
 # ----------------------------------------------------------------------------
 #  Layout through placement
 # ----------------------------------------------------------------------------
+scan-shift: place
+	bash tests/scan_shift/run.sh $(FLOW_DIR)/4_place.odb
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb \
 	  --out $(SIGNOFF_OUT)/early -j $(THREADS)
@@ -46,4 +50,5 @@ ci:
 	  "sign-off function=$(MAKE) function" \
 	  "flow through placement=$(MAKE) place" \
 	  "floorplan and scan check=$(MAKE) check-floorplan" \
+	  "scan shift=$(MAKE) scan-shift" \
 	  "sign-off early=$(MAKE) early"
