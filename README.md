@@ -34,6 +34,8 @@ measured results, with the run and commit that each comes from.
 | Pixel rate | no stall | pixel_rate_pct 100 | bench run workload | met |
 | Clock-mux switching | no pulse shorter than the faster clock's high phase | shortest pulse 1417.2 ps against 1417.2 ps over about 1,800 switches | tests/clock_mux | met |
 | Bench | BENCH PASS in every run | 12 of 12 runs | `signoff --only bench` | met |
+| Reset, four-state | no control output unknown after reset | 82 checks pass in func120 and func60 | tests/four_state | met |
+| Scan shift | every chain shifts | 16 of 16 chains deliver their pattern after their traced length | tests/scan_shift on run 002's database | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.0% branches | `signoff --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | `signoff --only mutants` | open, see signoff/pending |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | not run | - | open |
@@ -75,14 +77,28 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 make ci
 ```
 
-runs the model tests, `signoff run signoff/ink_compositor.toml --only
-lock,design,bench,mutants`, the layout flow through placement (which fails
+runs the model tests, the unit benches (each with its own set of broken
+RTL copies that must fail), `signoff run signoff/ink_compositor.toml --only
+lock,design,bench,coverage,mutants`, the layout flow through placement (which fails
 on an unconstrained endpoint, an SDC object that matches nothing, an
 illegal macro or an unconnected supply pin), `signoff run --early` on the
-placed database and the floorplan and scan check. `.ci/run` installs what
-it needs and runs it with an empty HOME.
+placed database, the floorplan and scan check and the scan shift
+simulation. `.ci/run` installs what it needs and runs it with an empty HOME.
+On a clean checkout it takes about 40 minutes (run 003).
 
 Other targets: `make bench` (the bench's runs outside the sign-off tool),
 `make synth`, `make floorplan`, `make place`, `make check-floorplan`.
 Stages restart from the first one whose inputs changed by content. Thread
 count is pinned by `THREADS` (default 8).
+
+## Open items
+
+- The full `signoff` run, clock trees, routing, GDS, hold, skew, insertion
+  delay and IR drop have not been run to completion. A first clock-tree and
+  global-route pass outside the committed flow gave a 471 ps mean insertion
+  and 146 ps skew on clk_core, against 350 ps and 80 ps.
+- The bench catches 24 of the 30 drawn mutants (the bar is 26); the
+  survivors and their reasons are in signoff/pending.
+- The synthesized design has 86,107 cells, 1.7 times the planned 50,000,
+  with LANES at 8 (runs/001_trial_synthesis.rst).
+- clk_core has 0.2 ps of setup margin at placement with ideal clocks.
