@@ -34,7 +34,7 @@ synth:
 # ----------------------------------------------------------------------------
 #  Floorplan and power grid
 # ----------------------------------------------------------------------------
-FP_VARS := DESIGN_TOP FLOP_VT $(filter FP_%,$(.VARIABLES))
+FP_VARS := DESIGN_TOP FLOP_VT $(sort $(filter FP_%,$(.VARIABLES)))
 
 floorplan: synth
 	@$(STAMP) floorplan --dir $(FLOW_DIR) --after synth \
@@ -120,3 +120,4 @@ clean:
 #  Tests and landing checks
 # ----------------------------------------------------------------------------
 include ci.mk
+include flow/route.mk

@@ -19,4 +19,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
                                                                                       87,442 (8)
 002    c3e28e6 / e751786           placed    +0.2     0       -      -         -      84,949       002_first_placement.rst
 003    c3e28e6 / e751786 (clean)   placed    +0.2     0       -      -         -      84,949       003_landing_checks.rst
+004    c3e28e6 / route trial       groute    -31.8    -       -39.3  0         5,031  -            004_first_clock_tree.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========

@@ -1,0 +1,124 @@
+# ============================================================================
+#  route.tcl   Global routing, antenna repair and detailed routing
+# ============================================================================
+
+set flow_scripts [file dirname [info script]]
+source [file join $flow_scripts load.tcl]
+source [file join $flow_scripts timing.tcl]
+source [file join $flow_scripts checks.tcl]
+source [file join $flow_scripts corners.tcl]
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+proc antenna_violations { report } {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set messages [utl::teeStringEnd]
+    if { ![regexp {Found (\d+) net violations} $messages -> count] } {
+        flow_error "check_antennas gave no count"
+    }
+    return $count
+}
+
+if { $::env(ROUTE_STEP) == "global" } {
+    load_corners 5_cts.odb
+    read_built_sdc $::env(MAIN_MODE)
+    set_dont_use $::env(PLACE_DONT_USE)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    check_constrained
+
+    # ------------------------------------------------------------------------
+    #  Global routing
+    # ------------------------------------------------------------------------
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
+    utl::teeStringBegin
+    global_route -congestion_iterations $::env(GROUTE_ITERATIONS) \
+        -congestion_report_file [flow_path reports/groute_congestion.rpt] -verbose
+    set messages [utl::teeStringEnd]
+    if { ![regexp {Final congestion report:\n(.*?)\n\n} $messages -> table]
+         || ![regexp {Total wirelength: (\d+) um} $messages -> wire_length] } {
+        flow_error "global_route gave no congestion report"
+    }
+    set handle [open [flow_path reports/groute.rpt] w]
+    puts $handle "Global routing on $::env(SIGNAL_LAYERS), adjustment $::env(GROUTE_ADJUSTMENT)"
+    puts $handle ""
+    puts $handle $table
+    puts $handle ""
+    puts $handle "wire length $wire_length um"
+    close $handle
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # ------------------------------------------------------------------------
+    #  Repair on routed parasitics
+    # ------------------------------------------------------------------------
+    # Hold repair on routed parasitics ran for over ten minutes without
+    # ending, so hold is repaired on placement parasitics, inside the
+    # incremental session so that the router learns of its buffers.
+    repair_timing -setup -skip_pin_swap -repair_tns $::env(CTS_REPAIR_TNS)
+    global_route -start_incremental
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file [flow_path reports/groute_congestion_repair.rpt]
+
+    # ------------------------------------------------------------------------
+    #  Antennas
+    # ------------------------------------------------------------------------
+    # The kit's technology LEF has no antenna rules, so the check counts
+    # nothing there. A diode cell must be named before a count is repaired.
+    set antennas [antenna_violations [flow_path reports/groute_antennas.rpt]]
+    if { $antennas > 0 } {
+        if { $::env(ANTENNA_DIODE) == "" } {
+            flow_error "$antennas antenna violations and no diode cell"
+        }
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+        detailed_placement
+    }
+
+    check_placement -verbose
+    global_connect
+    check_supply_pins
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    write_db [flow_path 6_1_groute.odb]
+} else {
+    load_corners 6_1_groute.odb
+    read_built_sdc $::env(MAIN_MODE)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+    # ------------------------------------------------------------------------
+    #  Detailed routing
+    # ------------------------------------------------------------------------
+    detailed_route \
+        -droute_end_iter $::env(DROUTE_END_ITERATION) \
+        -output_drc [flow_path reports/route_drc.rpt] \
+        -verbose 1
+
+    set antennas [antenna_violations [flow_path reports/route_antennas.rpt]]
+    if { $antennas > 0 } {
+        if { $::env(ANTENNA_DIODE) == "" } {
+            flow_error "$antennas antenna violations and no diode cell"
+        }
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+        detailed_route \
+            -droute_end_iter $::env(DROUTE_END_ITERATION) \
+            -output_drc [flow_path reports/route_drc.rpt] \
+            -verbose 1
+    }
+
+    # The router's checker writes one marker a violation into its report.
+    set markers [llength [regexp -all -inline -line {^violation type} \
+                              [read [open [flow_path reports/route_drc.rpt]]]]]
+    puts "detailed route: $markers violations left"
+
+    # The database is written before extraction, which drops the router's
+    # patches.
+    write_db [flow_path 6_2_route.odb]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef [flow_path 6_2_route.spef]
+}

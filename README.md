@@ -94,9 +94,13 @@ count is pinned by `THREADS` (default 8).
 ## Open items
 
 - The full `signoff` run, clock trees, routing, GDS, hold, skew, insertion
-  delay and IR drop have not been run to completion. A first clock-tree and
-  global-route pass outside the committed flow gave a 471 ps mean insertion
-  and 146 ps skew on clk_core, against 350 ps and 80 ps.
+  delay and IR drop have not been run to completion. The stages after
+  placement (flow/route.mk: `make cts`, `groute`, `route`, `finish`, `gds`)
+  ran through global route in run 004, with a 471 ps mean insertion and
+  146 ps skew on clk_core (targets 350 ps and 80 ps), no global-route
+  overflow and -31.8 ps setup at SS after repair. Detailed routing was only
+  tried for two iterations, and the route, finish and gds targets have not
+  run end to end.
 - The bench catches 24 of the 30 drawn mutants (the bar is 26); the
   survivors and their reasons are in signoff/pending.
 - The synthesized design has 86,107 cells, 1.7 times the planned 50,000,
