@@ -23,9 +23,9 @@ measured results, with the run and commit that each comes from.
 |---|---|---|---|---|
 | Size | about 50,000 cells | 86,107 synthesized, 84,949 placed (LANES 8) | runs 001, 002 | over the plan, see runs/001 |
 | Setup at SS, func120 / func60 / shift | WNS >= 0 | +0.2 / +0.2 / +2027.5 ps, placed, ideal clocks | run 002 (RTL c3e28e6) | met at placement; routed timing open |
-| Hold at SS and FF | >= 0 | not measured yet | - | open |
+| Hold at SS and FF | >= 0 | met after the tree (+6.0 / +5.0 ps), -39.3 ps at global route before repair | run 004 (trial) | open |
 | Uncertainty, port budgets, 700 ps crossing bound | as the limits | SDC accepted by `signoff --early` (sdc 36/36, constrained 26/26, exceptions 3/3) | run 002 database | met before routing |
-| Skew / insertion | 80 ps; 350 ps core, 420 ps pixel | no clock tree yet | - | open |
+| Skew / insertion | 80 ps; 350 ps core, 420 ps pixel | core 146 / 471 ps, pixel 199 / 558 ps | run 004 (trial) | missed, open |
 | SLVT share | at most 32% | 14.8% of placed cells | run 002 | met |
 | Static IR drop | 3% per rail | not measured yet | - | open |
 | Utilization, outline | 53%, 2:1 | 53.0% at floorplan (53.9% placed), 163.89 x 327.78 um | run 002 | met |
