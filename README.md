@@ -84,7 +84,7 @@ on an unconstrained endpoint, an SDC object that matches nothing, an
 illegal macro or an unconnected supply pin), `signoff run --early` on the
 placed database, the floorplan and scan check and the scan shift
 simulation. `.ci/run` installs what it needs and runs it with an empty HOME.
-On a clean checkout it takes about 40 minutes (run 003).
+On a clean checkout it took 36 minutes in run 003 and 46 minutes with the scan shift and four-state simulations added (commit 85f3713).
 
 Other targets: `make bench` (the bench's runs outside the sign-off tool),
 `make synth`, `make floorplan`, `make place`, `make check-floorplan`.
