@@ -106,3 +106,8 @@ count is pinned by `THREADS` (default 8).
 - The synthesized design has 86,107 cells, 1.7 times the planned 50,000,
   with LANES at 8 (runs/001_trial_synthesis.rst).
 - clk_core has 0.2 ps of setup margin at placement with ideal clocks.
+- A weakness found by reading the tile store and not yet fixed: a line
+  fetch that read a tile's map word just before a retire could read that
+  slot's row after the slot was cleared and given to another tile. It needs
+  the fetch's bank read to wait about 20 cycles after its map read; the
+  unit benches measured at most 10.
