@@ -121,3 +121,4 @@ clean:
 # ----------------------------------------------------------------------------
 include ci.mk
 include flow/route.mk
+include tests/layout/layout.mk

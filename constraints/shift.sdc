@@ -60,3 +60,59 @@ set_output_delay {*}$scan_edge -min    0 $shift_outputs
 #  Asynchronous inputs
 # ============================================================================
 source [file join $constraints_dir asynchronous.tcl]
+
+# ============================================================================
+#  Crossings in shift
+# ============================================================================
+# In shift every domain runs on scan_clk, so the functional crossings become
+# paths inside one clock. They end on D inputs, which a scan flop does not
+# take while scan_en is 1 (the cell's next state is SI when SE is 1); the
+# Liberty's unconditional hold arc still times them. The scan shift
+# simulation (tests/scan_shift) checks that every chain delivers its pattern
+# while these D inputs change. The paths keep the functional modes' 700 ps
+# bound and lose their hold check, as in those modes.
+
+# First stages of every two-flop synchronizer, whose D input comes only from
+# another domain or from an asynchronous input.
+set shift_sync_inputs [get_pins {
+  u_core_ok_bus.sync_meta*/D
+  u_core_ok_pixel.sync_meta*/D
+  u_pixel_ok_core.sync_meta*/D
+  u_pixel_ok_bus.sync_meta*/D
+  u_bus_ok_core.sync_meta*/D
+  u_bus_ok_pixel.sync_meta*/D
+  u_line_gray_sync.sync_meta*/D
+  u_status_sync.sync_meta*/D
+  u_blend_sync.sync_meta*/D
+  u_*.u_req_sync.sync_meta*/D
+  u_*.u_ack_sync.sync_meta*/D
+}]
+set_max_delay 700 -ignore_clock_latency -to $shift_sync_inputs
+set_false_path -hold                    -to $shift_sync_inputs
+
+# Held data of each handshake, loaded on the far side once its request
+# toggle has been synchronized.
+
+# margin, bus to core
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_cfg_bus_to_core.held_data*] -to [get_pins u_cfg_bus_to_core.data*/D]
+set_false_path -hold                    -from [get_cells u_cfg_bus_to_core.held_data*] -to [get_pins u_cfg_bus_to_core.data*/D]
+
+# command, bus to core
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_cmd_bus_to_core.held_data*] -to [get_pins u_cmd_bus_to_core.data*/D]
+set_false_path -hold                    -from [get_cells u_cmd_bus_to_core.held_data*] -to [get_pins u_cmd_bus_to_core.data*/D]
+
+# palette, bus to pixel
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_palette_bus_to_pixel.held_data*] -to [get_pins u_palette_bus_to_pixel.data*/D]
+set_false_path -hold                    -from [get_cells u_palette_bus_to_pixel.held_data*] -to [get_pins u_palette_bus_to_pixel.data*/D]
+
+# frame start and line count, pixel to core
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_frame_pixel_to_core.held_data*] -to [get_pins u_frame_pixel_to_core.data*/D]
+set_false_path -hold                    -from [get_cells u_frame_pixel_to_core.held_data*] -to [get_pins u_frame_pixel_to_core.data*/D]
+
+# fill tag, core to pixel
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_fill_core_to_pixel.held_data*] -to [get_pins u_fill_core_to_pixel.data*/D]
+set_false_path -hold                    -from [get_cells u_fill_core_to_pixel.held_data*] -to [get_pins u_fill_core_to_pixel.data*/D]
+
+# The command result, held for the bus side until the acknowledge arrives.
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_cmd_bus_to_core.held_back*] -to [get_pins u_cmd_bus_to_core.back*/D]
+set_false_path -hold                    -from [get_cells u_cmd_bus_to_core.held_back*] -to [get_pins u_cmd_bus_to_core.back*/D]

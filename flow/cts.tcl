@@ -40,6 +40,9 @@ puts "macro clock pins taken off the trees: [llength $macro_clock_pins]"
 # ----------------------------------------------------------------------------
 # Non-default rules on the tree can stop timing repair with ODB-0445, so
 # the trees keep the default rule.
+# The core's spread comes from its clock-gate subtrees, so the builder is
+# asked to keep the same number of levels below and beside each gate.
+set balance [expr { $::env(CTS_BALANCE_LEVELS) ? "-balance_levels" : "" }]
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
@@ -47,8 +50,22 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    {*}$balance \
     -repair_clock_nets \
     -apply_ndr none
+write_db [flow_path 5_0_tree.odb]
+
+proc mean { values } {
+    return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# ----------------------------------------------------------------------------
+#  Clock gate balance
+# ----------------------------------------------------------------------------
+source [file join $flow_scripts clock_gates.tcl]
+set_propagated_clock [all_clocks]
+balance_clock_gates [flow_path reports/cts_gates.rpt]
+detailed_placement
 
 # ----------------------------------------------------------------------------
 #  Macro clock taps
@@ -116,9 +133,6 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict lappend clock_times $clock $time
     }
 }
-proc mean { values } {
-    return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
-}
 
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr { $::env(CTS_MACRO_TAP_REACH) * $dbu }]
@@ -161,6 +175,115 @@ foreach entry $macro_clock_pins {
     puts [format "macro clock %s/%s on %s, %.1f um from its driver, score %.1f" \
               [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
               [expr { $best_distance / double($dbu) }] $best_score]
+}
+
+# ----------------------------------------------------------------------------
+#  Port register taps
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths near their domain's mean clock
+# arrival. A port register that the tree clocks more than CTS_PORT_TAP_PS
+# off the mean moves to the leaf within reach whose registers arrive nearest
+# the mean. Registers behind a clock gate stay where they are.
+proc tree_root_net { net } {
+    while { 1 } {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver $iterm
+            }
+        }
+        if { $driver == "" } {
+            return $net
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if { [string match ICG* $master] } {
+            return ""
+        }
+        if { ![string match BUF* $master] } {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc rebalance_port_taps { round } {
+    global leaf_cache
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr { $::env(CTS_PORT_TAP_REACH) * $dbu }]
+    set at_ports [port_registers]
+    set moved 0
+    set gated 0
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times [list]
+        set net_times [dict create]
+        set candidates [list]
+        dict for {pin corners} $pins {
+            if { ![dict exists $corners slow] } {
+                continue
+            }
+            set time [sta::time_sta_ui [dict get $corners slow]]
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend times $time
+            dict lappend net_times [[$iterm getNet] getName] $time
+            if { [dict exists $at_ports [get_full_name [$pin instance]]] } {
+                lappend candidates [list $iterm $time]
+            }
+        }
+        if { [llength $times] == 0 } {
+            continue
+        }
+        set mean [expr { [tcl::mathop::+ {*}$times] / double([llength $times]) }]
+        foreach entry $candidates {
+            lassign $entry iterm time
+            set off [expr { abs($time - $mean) }]
+            if { $off <= $::env(CTS_PORT_TAP_PS) } {
+                continue
+            }
+            set root [tree_root_net [$iterm getNet]]
+            if { $root == "" } {
+                incr gated
+                continue
+            }
+            set root_name [$root getName]
+            if { ![info exists leaf_cache($root_name)] } {
+                set leaf_cache($root_name) [tree_leaves $root_name]
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_off $off
+            foreach leaf $leaf_cache($root_name) {
+                if { ![dict exists $net_times [$leaf getName]] } {
+                    continue
+                }
+                lassign [net_driver_location $leaf] leaf_x leaf_y
+                if { abs($leaf_x - $x) + abs($leaf_y - $y) > $reach } {
+                    continue
+                }
+                set leaf_off [expr { abs([mean [dict get $net_times [$leaf getName]]] - $mean) }]
+                if { $leaf_off + 5.0 < $best_off } {
+                    set best $leaf
+                    set best_off $leaf_off
+                }
+            }
+            if { $best != "" } {
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+            }
+        }
+        puts [format "port taps round %d: %-9s mean %6.1f ps" $round $clock $mean]
+    }
+    puts "port taps round $round: $moved registers moved, $gated behind clock gates left"
+    return $moved
+}
+
+read_built_sdc $::env(MAIN_MODE)
+for { set round 0 } { $round < 3 } { incr round } {
+    if { [rebalance_port_taps $round] == 0 } {
+        break
+    }
 }
 
 # ----------------------------------------------------------------------------

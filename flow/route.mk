@@ -18,6 +18,13 @@ export CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_$(FLOP_VT)
 export CTS_CLUSTER_SIZE     ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_MACRO_TAP_REACH  ?= 40
+export CTS_PORT_TAP_PS      ?= 15
+export CTS_PORT_TAP_REACH   ?= 30
+export CTS_BALANCE_LEVELS   ?= 0
+export CTS_GATE_BALANCE_PS  ?= 10
+export CTS_GATE_STEP_PS     ?= 20
+export CTS_GATE_ROUNDS      ?= 6
+export CTS_GATE_BUFFER      ?= BUFx2_ASAP7_75t_$(FLOP_VT)
 export CTS_REPAIR_TNS       ?= 100
 export HOLD_MARGIN_PS       ?= 5
 export HOLD_MAX_BUFFER_PCT  ?= 20
@@ -34,6 +41,7 @@ export GROUTE_ADJUSTMENT    ?= 0.25
 export GROUTE_ITERATIONS    ?= 50
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
+export ECO_SETUP_MARGIN_PS  ?= 0
 
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
@@ -44,6 +52,8 @@ export KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_EMPTY_CELLS      ?= fakeram.* fakeregfile.*
 
 CTS_ENV   := CTS_BUFFERS CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_MACRO_TAP_REACH \
+             CTS_PORT_TAP_PS CTS_PORT_TAP_REACH CTS_BALANCE_LEVELS CTS_GATE_BALANCE_PS \
+             CTS_GATE_STEP_PS CTS_GATE_ROUNDS CTS_GATE_BUFFER \
              CTS_REPAIR_TNS CTS_ROOT_BUFFER
 ROUTE_TCL := flow/load.tcl flow/timing.tcl flow/checks.tcl flow/corners.tcl
 ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DIR)/*.tcl)
@@ -54,7 +64,7 @@ REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: cts groute route finish gds route-image
+.PHONY: cts groute route eco finish gds route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -84,10 +94,20 @@ route: groute
 	  -- env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
 # ----------------------------------------------------------------------------
+#  Repair on the routed layout
+# ----------------------------------------------------------------------------
+eco: route
+	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
+	  --inputs flow/eco.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN_PS CTS_REPAIR_TNS DROUTE_END_ITERATION \
+	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
+	  -- $(OPENROAD) flow/eco.tcl
+
+# ----------------------------------------------------------------------------
 #  Finishing and stream-out
 # ----------------------------------------------------------------------------
-finish: route
-	@$(STAMP) finish --dir $(FLOW_DIR) --after route \
+finish: eco
+	@$(STAMP) finish --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/finish.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
@@ -126,4 +146,5 @@ endef
 $(eval $(call stage_reports,cts,5_cts.odb,placement,))
 $(eval $(call stage_reports,groute,6_1_groute.odb,global_routing,))
 $(eval $(call stage_reports,route,6_2_route.odb,extracted,6_2_route.spef))
+$(eval $(call stage_reports,eco,6_3_eco.odb,extracted,6_3_eco.spef))
 $(eval $(call stage_reports,finish,6_final.odb,extracted,6_final.spef))

@@ -80,6 +80,24 @@ def is_first_stage(inst):
     return fnmatch.fnmatchcase(inst.getName(), rules.SYNC_FIRST_STAGE)
 
 
+def is_gated(inst):
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    return any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("ICG")
+               for iterm in net.getITerms())
+
+
+def move_end(chain, position, allowed):
+    """Swap the flop at one end of the chain for the nearest allowed one."""
+    order = range(len(chain)) if position == 0 else range(len(chain) - 1, -1, -1)
+    for index in order:
+        if allowed(chain[index]):
+            chain.insert(position if position == 0 else len(chain), chain.pop(index))
+            return True
+    return False
+
+
 # ----------------------------------------------------------------------------
 #  Stitching
 # ----------------------------------------------------------------------------
@@ -103,14 +121,15 @@ rows = []
 buffer_master = masters[f"BUFx2_ASAP7_75t_{env['FLOP_VT']}"]
 for domain, ports in rules.CHAIN_PORTS.items():
     for index, chain in zip(ports, chain_orders(domains[domain], rules.CHAINS[domain])):
-        # No chain ends on a synchronizer's first stage
-        if is_first_stage(chain[-1]):
-            for position in range(len(chain) - 2, -1, -1):
-                if not is_first_stage(chain[position]):
-                    chain.append(chain.pop(position))
-                    break
-        if is_first_stage(chain[-1]):
-            fail(f"chain {index} can only end on a synchronizer")
+        # No chain ends on a synchronizer's first stage. The scan ports are
+        # timed against the domain's mean clock arrival, so both ends are
+        # also free of clock gates, whose subtrees the tree builder balances
+        # only coarsely.
+        if is_gated(chain[0]) and not move_end(chain, 0, lambda inst: not is_gated(inst)):
+            fail(f"chain {index} has only gated flops")
+        if is_first_stage(chain[-1]) or is_gated(chain[-1]):
+            if not move_end(chain, -1, lambda inst: not is_first_stage(inst) and not is_gated(inst)):
+                fail(f"chain {index} can only end on a synchronizer or a gated flop")
 
         scan_in = port_net(f"scan_in[{index}]")
         net = scan_in.getNet()
