@@ -68,8 +68,9 @@ source [file join $constraints_dir asynchronous.tcl]
 # paths inside one clock. They end on D inputs, which a scan flop does not
 # take while scan_en is 1 (the cell's next state is SI when SE is 1); the
 # Liberty's unconditional hold arc still times them. The scan shift
-# simulation (tests/scan_shift) checks that every chain delivers its pattern
-# while these D inputs change. The paths keep the functional modes' 700 ps
+# simulation (tests/scan_shift) changes the data inputs every cycle while it
+# shifts random patterns, and checks each chain's output bit by bit, so a
+# flop that took D in shift fails it. The paths keep the functional modes' 700 ps
 # bound and lose their hold check, as in those modes.
 
 # First stages of every two-flop synchronizer, whose D input comes only from

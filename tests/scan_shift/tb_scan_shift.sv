@@ -126,6 +126,21 @@ module tb_scan_shift;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       response[cycle] = scan_out;
       scan_in = stimulus[cycle];
+
+      // Data inputs change every cycle. A flop that took its D input in
+      // shift would then corrupt its chain's pattern.
+      seg_valid  = 1'($urandom);
+      seg_data   = {$urandom, $urandom};
+      ahb_hsel   = 1'($urandom);
+      ahb_haddr  = 12'($urandom);
+      ahb_htrans = 2'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hwdata = $urandom;
+      axiw_rdata = {8{$urandom}};
+      axiw_rvalid = 1'($urandom);
+      axie_rready = 1'($urandom);
+      base_pix   = 60'({$urandom, $urandom});
+      base_de    = 1'($urandom);
       if (cycle < cycles) begin
         #HALF_PERIOD scan_clk = 1'b1;
         #HALF_PERIOD scan_clk = 1'b0;
