@@ -40,6 +40,7 @@ module ink_compositor_tb;
   localparam int TILES_X    = 86;
   localparam int TILES_Y    = 64;
   localparam int TILE_COUNT = TILES_X * TILES_Y;
+  localparam int ROW_WORDS  = 29;
   localparam int SLOTS      = 64;
   localparam int LANES      = 16;
   localparam int LATENCY    = 6;
@@ -1117,6 +1118,133 @@ module ink_compositor_tb;
                        core_up_pos));
     end
   endfunction
+
+  // ==========================================================================
+  //  Fetch and retire monitor
+  // ==========================================================================
+  // A fetch takes a tile's slot from its map word and reads the slot's row
+  // later. When a retire of that slot falls in between, the bank read must
+  // still come before any span for the slot enters the read-modify-write
+  // unit, or the line may show another tile's coverage. The monitor watches
+  // the store's internal ports and fails on such a read.
+  typedef struct {
+    longint read_at;
+    int     slot;
+    int     retires;
+  } fetch_tile_t;
+
+  fetch_tile_t fetch_tiles      [$];
+  longint      retire_at        [SLOTS][$];
+  int          spans_at_retire  [SLOTS][$];
+  int          slot_retires     [SLOTS];
+  int          slot_spans       [SLOTS];
+  bit          reuse_open       [SLOTS];
+  longint      map_read_at      = -1;
+  int          map_read_word    = 0;
+  int          fetch_wait_max   = 0;
+  int          fetch_reads      = 0;
+  int          stale_fetches    = 0;
+  int          stale_after_max  = -1;
+  int          reuses           = 0;
+  int          reuse_after_min  = 1 << 30;
+  int          retire_count     = 0;
+  longint      last_retire_at   = -1;
+  longint      word_read_at     [ROW_WORDS];
+
+  initial begin
+    /*verilator unroll_disable*/
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_retires[s] = 0;
+      slot_spans[s]   = 0;
+      reuse_open[s]   = 1'b0;
+    end
+  end
+
+  always @(negedge clk_core) begin : fetch_retire_monitor
+    longint      now;
+    logic [38:0] word;
+    int          slot;
+    int          tx;
+    int          first;
+    fetch_tile_t tile;
+    now = core_pos;
+
+    if (dut.core_reset_n !== 1'b1) begin
+      fetch_tiles.delete();
+      map_read_at = -1;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < SLOTS; s++) reuse_open[s] = 1'b0;
+    end else begin
+      // retire map write, one cycle ahead of its clear request
+      if (dut.clear_req === 1'b1) begin
+        slot = int'(dut.clear_slot);
+        retire_at[slot].push_back(now - 1);
+        spans_at_retire[slot].push_back(slot_spans[slot]);
+        slot_retires[slot]++;
+        reuse_open[slot] = 1'b1;
+        retire_count++;
+        last_retire_at = now - 1;
+      end
+
+      // spans into the read-modify-write unit
+      if (dut.store_valid === 1'b1 && dut.store_ready_rmw === 1'b1) begin
+        slot = int'(dut.store_slot);
+        slot_spans[slot]++;
+        if (reuse_open[slot]) begin
+          reuses++;
+          if (now - retire_at[slot][$] < reuse_after_min)
+            reuse_after_min = int'(now - retire_at[slot][$]);
+          reuse_open[slot] = 1'b0;
+        end
+      end
+
+      // map word read in the previous cycle, mapped fields in tile order
+      if (map_read_at >= 0) begin
+        word = dut.map_fetch_data;
+        /*verilator unroll_disable*/
+        for (int f = 0; f < 3; f++) begin
+          tx = 3 * map_read_word + f;
+          if (tx < TILES_X && word[13 * f] === 1'b1) begin
+            tile.read_at = map_read_at;
+            tile.slot    = int'(word[13 * f + 1 +: 6]);
+            tile.retires = slot_retires[tile.slot];
+            fetch_tiles.push_back(tile);
+          end
+        end
+        map_read_at = -1;
+      end
+      if (dut.map_fetch_grant === 1'b1) begin
+        map_read_at   = now;
+        map_read_word = int'(dut.map_fetch_addr) % ROW_WORDS;
+        word_read_at[map_read_word] = now;
+      end
+
+      // bank read of the oldest mapped tile
+      if (dut.bank_fetch_req === 1'b1 && dut.bank_fetch_grant === 1'b1) begin
+        own_checks++;
+        if (fetch_tiles.size() == 0) begin
+          fail("monitor: fetch bank read with no mapped tile read from the map");
+        end else begin
+          tile = fetch_tiles.pop_front();
+          slot = int'(dut.bank_fetch_addr[7:2]);
+          fetch_reads++;
+          if (slot != tile.slot)
+            fail($sformatf("monitor: fetch bank read of slot %0d, map word gave slot %0d", slot,
+                           tile.slot));
+          if (now - tile.read_at > fetch_wait_max) fetch_wait_max = int'(now - tile.read_at);
+          if (slot_retires[slot] > tile.retires) begin
+            first = tile.retires;
+            stale_fetches++;
+            if (now - retire_at[slot][first] > stale_after_max)
+              stale_after_max = int'(now - retire_at[slot][first]);
+            if (slot_spans[slot] > spans_at_retire[slot][first])
+              fail($sformatf("fetch read slot %0d %0d cycles after its map word, after a retire %0d cycles before and a span of another tile",
+                             slot, now - tile.read_at, now - retire_at[slot][first]));
+          end
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   //  Pass-through fabric and far side
@@ -3062,6 +3190,8 @@ module ink_compositor_tb;
       default:       fail({"unknown test ", test_name});
     endcase
 
+    $display("fetch monitor: %0d bank reads, longest wait %0d cycles after the map word, %0d after a retire of their slot",
+             fetch_reads, fetch_wait_max, stale_fetches);
     $display("FIGURE cycles %0d", core_pos);
     $display("%0d checks, %0d bench self-checks, %0d errors", checks, own_checks, errors);
     if (checks < MIN_CHECKS) fail($sformatf("only %0d checks ran", checks));
