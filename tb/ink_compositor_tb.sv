@@ -2238,6 +2238,139 @@ module ink_compositor_tb;
   endtask
 
   // ==========================================================================
+  //  Run: race
+  // ==========================================================================
+  // Two strokes in tiles 5 and 8 of tile row 1 sit behind mapped tiles, so a
+  // fetch reads their slots several cycles after their map words. Each try
+  // retires one stroke while a wide capsule keeps the walker busy, and a line
+  // on the fetched row waits behind the capsule to take the freed slot at
+  // once. The retire's map write is aimed one cycle further along the fetch
+  // in each try, from when the last line read the stroke's map word.
+  localparam int RACE_TRIES  = 32;
+  localparam int LINE_CYCLES = 459;
+
+  task automatic run_race();
+    logic [63:0] fillers [7];
+    logic [63:0] strokes [2];
+    int          stroke_tiles [2];
+    int          stroke_words [2];
+    logic [63:0] busy;
+    logic [63:0] reuser;
+    int          reuser_tile;
+    int          frame_first;
+    int          frame;
+    int          line;
+    int          k;
+    int          n;
+    int          ink_rows;
+    int          aim;
+    int          lag;
+    int          retires_before;
+    longint      sent_at;
+    watchdog_ns = 600000.0;
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++) fillers[i] = seg_dot(32 * (i < 5 ? i : i + 1) + 16, 62, 24, 3 + i);
+    strokes[0]      = seg_vline(176, 57, 60, 48, 9);
+    strokes[1]      = seg_vline(272, 57, 60, 48, 10);
+    stroke_tiles[0] = tile_index(5, 1);
+    stroke_tiles[1] = tile_index(8, 1);
+    stroke_words[0] = 1;
+    stroke_words[1] = 2;
+    busy            = seg_pack(16 * 1000 + 8, 16 * 217 + 8, 511, 0, 511, 11);
+    reuser_tile     = tile_index(50, 2);
+
+    bring_up(1'b1, 1'b0, 1'b1);
+    /*verilator unroll_disable*/
+    foreach (fillers[i]) send(fillers[i]);
+    send(busy);
+    send(strokes[0]);
+    send(strokes[1]);
+    wait_taken(10, 5000.0);
+    wait_idle_stream(5000.0);
+    wait_core(800);
+
+    // the window's stroke may show or not, every other piece is the image
+    ref_from_model(0);
+    ink_rows    = 0;
+    frame_first = src_frame + 1;
+    /*verilator unroll_disable*/
+    for (int f = frame_first; f < MAX_FRAMES; f++) expect_frame(f, EXP_INK);
+    /*verilator unroll_disable*/
+    for (int y = 32; y < WIN_H; y++) begin
+      if (ref_cov[0][y][176] != 0) begin
+        ink_rows++;
+        /*verilator unroll_disable*/
+        for (int f = frame_first; f < MAX_FRAMES; f++) expect_rows(f, 2, y, y, EXP_EITHER);
+      end
+    end
+    check(ink_rows >= 3, $sformatf("the stroke has ink in %0d lines of the window", ink_rows));
+
+    frame = frame_first;
+    line  = 34;
+    lag   = 430;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < RACE_TRIES; i++) begin
+      // next line of tile row 1 whose fetch is still ahead
+      while (video_reached(frame, line - 4, HS_START)) begin
+        line++;
+        if (line > 52) begin
+          line = 34;
+          frame++;
+        end
+      end
+      if (frame >= MAX_FRAMES - 1) begin
+        fail("race: ran out of recorded frames");
+        break;
+      end
+      wait_video(frame, line - 4, HS_START);
+      wait_core(60);
+
+      // the capsule, the retire, then the line that takes the slot
+      k       = i % 2;
+      aim     = (i / 2) % 16 - 1;
+      sent_at = word_read_at[stroke_words[k]] + 2 * LINE_CYCLES + aim - lag;
+      if (sent_at > core_pos) wait_core(int'(sent_at - core_pos));
+      sent_at        = core_pos;
+      retires_before = retire_count;
+      reuser         = seg_hline(1604, 1627, 64 + line % 32, 32, 13);
+      n              = seg_taken;
+      send(busy);
+      wait_taken(n + 1, 2000.0);
+      wait_core(60);
+      reg_write(A_RETIRE, 32'(stroke_tiles[k]));
+      send(reuser);
+      wait_taken(n + 2, 2000.0);
+      wait_cmd_idle(20000.0, "race: retire of a stroke's tile");
+      model_retire(stroke_tiles[k]);
+      if (retire_count > retires_before) lag = int'(last_retire_at - sent_at);
+
+      // the stroke back into the same slot
+      wait_idle_stream(5000.0);
+      wait_core(400);
+      reg_write(A_RETIRE, 32'(reuser_tile));
+      wait_cmd_idle(20000.0, "race: retire of the line's tile");
+      model_retire(reuser_tile);
+      n = seg_taken;
+      send(strokes[k]);
+      wait_taken(n + 1, 2000.0);
+    end
+    $display("race: %0d tries up to frame %0d, %0d fetch bank reads, %0d after a retire of their slot",
+             RACE_TRIES, frame, fetch_reads, stale_fetches);
+
+    wait_frame_done(frame);
+    /*verilator unroll_disable*/
+    for (int f = frame_first; f <= frame; f++) verify_frame(f, "race");
+    check_dirty_model("race");
+    $display("FIGURE fetch_wait_max %0d", fetch_wait_max);
+    $display("FIGURE stale_read_max %0d", stale_after_max);
+    $display("FIGURE slot_reuse_min %0d", reuse_after_min);
+    check(stale_fetches >= 8, $sformatf("race: only %0d fetches read a slot after its retire", stale_fetches));
+    check(reuses >= RACE_TRIES, $sformatf("race: slots taken again after a retire only %0d times", reuses));
+    require(line_checks, (frame - frame_first + 1) * WIN_H * REGIONS, "line pieces");
+  endtask
+
+  // ==========================================================================
   //  Run: regs
   // ==========================================================================
   task automatic run_regs();
@@ -3181,6 +3314,7 @@ module ink_compositor_tb;
       "rmw":         run_case_image("rmw");
       "exhaust":     run_exhaust();
       "retire":      run_retire();
+      "race":        run_race();
       "regs":        run_regs();
       "palette":     run_palette();
       "resets":      run_resets();
