@@ -409,6 +409,18 @@ the slot is freed. The retire is then acknowledged. A later span of the
 tile allocates a new slot. An index of 5,504 or more is acknowledged with no
 effect.
 
+A line fetch can read the tile's field just before the map write and read
+its row after it. That row is still read before the slot can hold another
+tile's coverage, so the retire does not wait for fetches. When the fetcher
+reads a map word, at most six tiles that it already holds come before the
+last tile of that word. Each bank read takes two cycles while no span is in
+flight, and the clear stops fetch reads for four cycles, so the row is read
+at most 16 cycles after the map write. A span that takes the freed slot
+waits for the acknowledgement, the walker, the seven raster stages and a
+lookup miss, and enters the read-modify-write pipeline at least 24 cycles
+after the map write. A change to the fetcher's read-ahead or to that path
+must keep this order.
+
 7.7 Sweep
 ---------
 
