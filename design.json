@@ -60,7 +60,8 @@
       "+test=resets",
       "+test=reset_all",
       "+test=passthrough",
-      "+test=edges"
+      "+test=edges",
+      "+test=race"
     ]
   },
   "spec": "doc/plan.rst",

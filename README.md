@@ -106,8 +106,11 @@ count is pinned by `THREADS` (default 8).
 - The synthesized design has 86,107 cells, 1.7 times the planned 50,000,
   with LANES at 8 (runs/001_trial_synthesis.rst).
 - clk_core has 0.2 ps of setup margin at placement with ideal clocks.
-- A weakness found by reading the tile store and not yet fixed: a line
-  fetch that read a tile's map word just before a retire could read that
-  slot's row after the slot was cleared and given to another tile. It needs
-  the fetch's bank read to wait about 20 cycles after its map read; the
-  unit benches measured at most 10.
+- The fetch-against-retire order that an earlier reading of the tile store
+  listed as a weakness holds by construction: a fetch reads a retired
+  slot's row at most 16 cycles after the retire's map write, and a span of
+  another tile reaches that slot at least 24 cycles after it (specification
+  section 7.6). The bench checks every fetch bank read against the retires
+  of its slot, and its race run steps retires across the fetch: 13 cycles
+  latest read, 25 cycles earliest reuse. No formal proof of the bound was
+  written.
