@@ -8,26 +8,38 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-load_corners 6_2_route.odb
-read_built_sdc $::env(MAIN_MODE)
+# One mode a session: ECO_MODE's constraints, setup repaired only where
+# ECO_SETUP is 1. ECO_INPUT and ECO_OUTPUT name the databases without their
+# extension; each has a SPEF beside it.
+set mode $::env(ECO_MODE)
+set repair_setup $::env(ECO_SETUP)
+load_corners $::env(ECO_INPUT).odb
+read_built_sdc $mode
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The resizer buffers along global routes, which the routed database does
+# not keep, so they are computed again before the extracted parasitics are
+# read.
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS)
 
 # ----------------------------------------------------------------------------
 #  Extracted timing
 # ----------------------------------------------------------------------------
 foreach corner {slow fast} {
-    read_spef -corner $corner [flow_path 6_2_route.spef]
+    read_spef -corner $corner [flow_path $::env(ECO_INPUT).spef]
 }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "eco %s: before repair, setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
 
 set block [ord::get_db_block]
-if { $setup_before >= $::env(ECO_SETUP_MARGIN_PS) && $hold_before >= 0.0 } {
-    puts "eco: nothing to repair"
-    write_db [flow_path 6_3_eco.odb]
-    file copy -force [flow_path 6_2_route.spef] [flow_path 6_3_eco.spef]
+set setup_clean [expr { !$repair_setup || $setup_before >= $::env(ECO_SETUP_MARGIN_PS) }]
+if { $setup_clean && $hold_before >= 0.0 } {
+    puts "eco $mode: nothing to repair"
+    write_db [flow_path $::env(ECO_OUTPUT).odb]
+    file copy -force [flow_path $::env(ECO_INPUT).spef] [flow_path $::env(ECO_OUTPUT).spef]
     exit
 }
 
@@ -42,8 +54,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -repair_tns $::env(CTS_REPAIR_TNS)
+if { $repair_setup } {
+    repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+        -repair_tns $::env(CTS_REPAIR_TNS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 detailed_placement
@@ -69,16 +83,16 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco $mode: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 detailed_route \
     -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -output_drc [flow_path reports/eco_drc.rpt] \
+    -output_drc [flow_path reports/$::env(ECO_OUTPUT)_drc.rpt] \
     -verbose 1
 global_connect
 check_supply_pins
 
-write_db [flow_path 6_3_eco.odb]
+write_db [flow_path $::env(ECO_OUTPUT).odb]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [flow_path 6_3_eco.spef]
+write_spef [flow_path $::env(ECO_OUTPUT).spef]

@@ -8,7 +8,7 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-load_corners 6_3_eco.odb
+load_corners 6_4_eco.odb
 read_built_sdc $::env(MAIN_MODE)
 
 # ----------------------------------------------------------------------------

@@ -15,8 +15,8 @@ export FAST_LIBS            := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt
 export CLOCK_WIRE_LAYER     ?= M5
 export CTS_BUFFERS          ?= BUFx4_ASAP7_75t_$(FLOP_VT) BUFx8_ASAP7_75t_$(FLOP_VT) BUFx12_ASAP7_75t_$(FLOP_VT)
 export CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_$(FLOP_VT)
-export CTS_CLUSTER_SIZE     ?= 20
-export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_CLUSTER_SIZE     ?= 12
+export CTS_CLUSTER_DIAMETER ?= 20
 export CTS_MACRO_TAP_REACH  ?= 40
 export CTS_PORT_TAP_PS      ?= 15
 export CTS_PORT_TAP_REACH   ?= 30
@@ -60,11 +60,13 @@ ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DI
 ROUTE_ENV := MAIN_MODE PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS REPAIR_TEST_PORTS \
              FREE_SCAN_ENABLE_MODES SHIFT_CLOCK CLOCK_WIRE_LAYER HOLD_MARGIN_PS \
              HOLD_MAX_BUFFER_PCT HOLD_MODE SCAN_BALANCE_PS SCAN_BALANCE_STEP_PS SCAN_BALANCE_BUFFER
+ECO_ENV   := $(ROUTE_ENV) ECO_MODE ECO_SETUP ECO_INPUT ECO_OUTPUT ECO_SETUP_MARGIN_PS \
+             CTS_REPAIR_TNS DROUTE_END_ITERATION GROUTE_ADJUSTMENT GROUTE_ITERATIONS
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: cts groute route eco finish gds route-image
+.PHONY: cts groute route eco eco_shift finish gds route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -97,17 +99,27 @@ route: groute
 #  Repair on the routed layout
 # ----------------------------------------------------------------------------
 eco: route
-	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
+	@ECO_MODE=$(MAIN_MODE) ECO_SETUP=1 ECO_INPUT=6_2_route ECO_OUTPUT=6_3_eco \
+	  $(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN_PS CTS_REPAIR_TNS DROUTE_END_ITERATION \
+	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
+	  -- $(OPENROAD) flow/eco.tcl
+
+# Shift hold, on the shift clock's own trees
+eco_shift: eco
+	@ECO_MODE=$(HOLD_MODE) ECO_SETUP=0 ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_eco \
+	  $(STAMP) eco_shift --dir $(FLOW_DIR) --after eco \
+	  --inputs flow/eco.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --env $(ECO_ENV) \
+	  --outputs $(FLOW_DIR)/6_4_eco.odb $(FLOW_DIR)/6_4_eco.spef \
 	  -- $(OPENROAD) flow/eco.tcl
 
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
 # ----------------------------------------------------------------------------
-finish: eco
-	@$(STAMP) finish --dir $(FLOW_DIR) --after eco \
+finish: eco_shift
+	@$(STAMP) finish --dir $(FLOW_DIR) --after eco_shift \
 	  --inputs flow/finish.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
@@ -147,4 +159,5 @@ $(eval $(call stage_reports,cts,5_cts.odb,placement,))
 $(eval $(call stage_reports,groute,6_1_groute.odb,global_routing,))
 $(eval $(call stage_reports,route,6_2_route.odb,extracted,6_2_route.spef))
 $(eval $(call stage_reports,eco,6_3_eco.odb,extracted,6_3_eco.spef))
+$(eval $(call stage_reports,eco_shift,6_4_eco.odb,extracted,6_4_eco.spef))
 $(eval $(call stage_reports,finish,6_final.odb,extracted,6_final.spef))

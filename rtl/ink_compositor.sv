@@ -593,7 +593,6 @@ module ink_compositor
   tile_manager #(.LANES(LANES)) u_tiles (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .test_en         (scan_en),
     .in_valid        (cov_valid),
     .in_ready        (cov_ready),
     .in_col          (cov_col),

@@ -9,7 +9,6 @@ module tile_manager
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_en,
 
   // spans from the raster array
   input  logic                     in_valid,
@@ -138,7 +137,6 @@ module tile_manager
   logic                   look_advance;
   logic                   look_drop;
   logic                   skid_load;
-  logic                   skid_clk;
 
   assign in_ready  = !skid_valid;
   assign in_take   = in_valid && !skid_valid;
@@ -155,25 +153,22 @@ module tile_manager
     end
   end
 
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_load),
-    .test_en (test_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_col   <= in_col;
-    skid_row   <= in_row;
-    skid_color <= in_color;
-    skid_cov   <= in_cov;
+  // The skid, lookup and output registers load on enables that wait for the
+  // read-modify-write unit's ready, too late in the cycle for a clock gate,
+  // whose clock pin leads its registers' by the depth of its subtree.
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_col   <= in_col;
+      skid_row   <= in_row;
+      skid_color <= in_color;
+      skid_cov   <= in_cov;
+    end
   end
 
   // ==========================================================================
   //  Lookup stage
   // ==========================================================================
   logic look_load;
-  logic look_clk;
 
   assign look_load = look_take && (skid_valid || in_take);
 
@@ -185,20 +180,13 @@ module tile_manager
     end
   end
 
-  clock_gate u_look_gate (
-    .clk     (clk),
-    .enable  (look_load),
-    .test_en (test_en),
-    .gclk    (look_clk)
-  );
-
-  always_ff @(posedge look_clk) begin
-    if (skid_valid) begin
+  always_ff @(posedge clk) begin
+    if (look_load && skid_valid) begin
       look_col   <= skid_col;
       look_row   <= skid_row;
       look_color <= skid_color;
       look_cov   <= skid_cov;
-    end else begin
+    end else if (look_load) begin
       look_col   <= in_col;
       look_row   <= in_row;
       look_color <= in_color;
@@ -245,7 +233,6 @@ module tile_manager
   //  Output register
   // ==========================================================================
   logic out_load;
-  logic out_clk;
 
   assign look_advance = look_valid && look_hit && (!out_valid || out_ready);
   assign out_load     = look_advance;
@@ -260,18 +247,13 @@ module tile_manager
     end
   end
 
-  clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (out_load),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_slot <= look_slot;
-    out_row  <= look_row[4:0];
-    out_part <= 2'(look_col[PART_W-1:0]);
-    out_cov  <= look_cov;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_slot <= look_slot;
+      out_row  <= look_row[4:0];
+      out_part <= 2'(look_col[PART_W-1:0]);
+      out_cov  <= look_cov;
+    end
   end
 
   // ==========================================================================

@@ -79,7 +79,6 @@ module store_fetch_tb;
   tile_manager #(.LANES(LANES)) u_tiles (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_en        (1'b0),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_col         (in_col),

@@ -56,7 +56,6 @@ module store_tiles_tb;
   tile_manager #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_en        (1'b0),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_col         (in_col),
