@@ -60,8 +60,7 @@
       "+test=resets",
       "+test=reset_all",
       "+test=passthrough",
-      "+test=edges",
-      "+test=race"
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

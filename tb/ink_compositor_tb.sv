@@ -40,7 +40,6 @@ module ink_compositor_tb;
   localparam int TILES_X    = 86;
   localparam int TILES_Y    = 64;
   localparam int TILE_COUNT = TILES_X * TILES_Y;
-  localparam int ROW_WORDS  = 29;
   localparam int SLOTS      = 64;
   localparam int LANES      = 16;
   localparam int LATENCY    = 6;
@@ -1120,133 +1119,6 @@ module ink_compositor_tb;
   endfunction
 
   // ==========================================================================
-  //  Fetch and retire monitor
-  // ==========================================================================
-  // A fetch takes a tile's slot from its map word and reads the slot's row
-  // later. When a retire of that slot falls in between, the bank read must
-  // still come before any span for the slot enters the read-modify-write
-  // unit, or the line may show another tile's coverage. The monitor watches
-  // the store's internal ports and fails on such a read.
-  typedef struct {
-    longint read_at;
-    int     slot;
-    int     retires;
-  } fetch_tile_t;
-
-  fetch_tile_t fetch_tiles      [$];
-  longint      retire_at        [SLOTS][$];
-  int          spans_at_retire  [SLOTS][$];
-  int          slot_retires     [SLOTS];
-  int          slot_spans       [SLOTS];
-  bit          reuse_open       [SLOTS];
-  longint      map_read_at      = -1;
-  int          map_read_word    = 0;
-  int          fetch_wait_max   = 0;
-  int          fetch_reads      = 0;
-  int          stale_fetches    = 0;
-  int          stale_after_max  = -1;
-  int          reuses           = 0;
-  int          reuse_after_min  = 1 << 30;
-  int          retire_count     = 0;
-  longint      last_retire_at   = -1;
-  longint      word_read_at     [ROW_WORDS];
-
-  initial begin
-    /*verilator unroll_disable*/
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_retires[s] = 0;
-      slot_spans[s]   = 0;
-      reuse_open[s]   = 1'b0;
-    end
-  end
-
-  always @(negedge clk_core) begin : fetch_retire_monitor
-    longint      now;
-    logic [38:0] word;
-    int          slot;
-    int          tx;
-    int          first;
-    fetch_tile_t tile;
-    now = core_pos;
-
-    if (dut.core_reset_n !== 1'b1) begin
-      fetch_tiles.delete();
-      map_read_at = -1;
-      /*verilator unroll_disable*/
-      for (int s = 0; s < SLOTS; s++) reuse_open[s] = 1'b0;
-    end else begin
-      // retire map write, one cycle ahead of its clear request
-      if (dut.clear_req === 1'b1) begin
-        slot = int'(dut.clear_slot);
-        retire_at[slot].push_back(now - 1);
-        spans_at_retire[slot].push_back(slot_spans[slot]);
-        slot_retires[slot]++;
-        reuse_open[slot] = 1'b1;
-        retire_count++;
-        last_retire_at = now - 1;
-      end
-
-      // spans into the read-modify-write unit
-      if (dut.store_valid === 1'b1 && dut.store_ready_rmw === 1'b1) begin
-        slot = int'(dut.store_slot);
-        slot_spans[slot]++;
-        if (reuse_open[slot]) begin
-          reuses++;
-          if (now - retire_at[slot][$] < reuse_after_min)
-            reuse_after_min = int'(now - retire_at[slot][$]);
-          reuse_open[slot] = 1'b0;
-        end
-      end
-
-      // map word read in the previous cycle, mapped fields in tile order
-      if (map_read_at >= 0) begin
-        word = dut.map_fetch_data;
-        /*verilator unroll_disable*/
-        for (int f = 0; f < 3; f++) begin
-          tx = 3 * map_read_word + f;
-          if (tx < TILES_X && word[13 * f] === 1'b1) begin
-            tile.read_at = map_read_at;
-            tile.slot    = int'(word[13 * f + 1 +: 6]);
-            tile.retires = slot_retires[tile.slot];
-            fetch_tiles.push_back(tile);
-          end
-        end
-        map_read_at = -1;
-      end
-      if (dut.map_fetch_grant === 1'b1) begin
-        map_read_at   = now;
-        map_read_word = int'(dut.map_fetch_addr) % ROW_WORDS;
-        word_read_at[map_read_word] = now;
-      end
-
-      // bank read of the oldest mapped tile
-      if (dut.bank_fetch_req === 1'b1 && dut.bank_fetch_grant === 1'b1) begin
-        own_checks++;
-        if (fetch_tiles.size() == 0) begin
-          fail("monitor: fetch bank read with no mapped tile read from the map");
-        end else begin
-          tile = fetch_tiles.pop_front();
-          slot = int'(dut.bank_fetch_addr[7:2]);
-          fetch_reads++;
-          if (slot != tile.slot)
-            fail($sformatf("monitor: fetch bank read of slot %0d, map word gave slot %0d", slot,
-                           tile.slot));
-          if (now - tile.read_at > fetch_wait_max) fetch_wait_max = int'(now - tile.read_at);
-          if (slot_retires[slot] > tile.retires) begin
-            first = tile.retires;
-            stale_fetches++;
-            if (now - retire_at[slot][first] > stale_after_max)
-              stale_after_max = int'(now - retire_at[slot][first]);
-            if (slot_spans[slot] > spans_at_retire[slot][first])
-              fail($sformatf("fetch read slot %0d %0d cycles after its map word, after a retire %0d cycles before and a span of another tile",
-                             slot, now - tile.read_at, now - retire_at[slot][first]));
-          end
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   //  Pass-through fabric and far side
   // ==========================================================================
   typedef struct {
@@ -2238,139 +2110,6 @@ module ink_compositor_tb;
   endtask
 
   // ==========================================================================
-  //  Run: race
-  // ==========================================================================
-  // Two strokes in tiles 5 and 8 of tile row 1 sit behind mapped tiles, so a
-  // fetch reads their slots several cycles after their map words. Each try
-  // retires one stroke while a wide capsule keeps the walker busy, and a line
-  // on the fetched row waits behind the capsule to take the freed slot at
-  // once. The retire's map write is aimed one cycle further along the fetch
-  // in each try, from when the last line read the stroke's map word.
-  localparam int RACE_TRIES  = 32;
-  localparam int LINE_CYCLES = 459;
-
-  task automatic run_race();
-    logic [63:0] fillers [7];
-    logic [63:0] strokes [2];
-    int          stroke_tiles [2];
-    int          stroke_words [2];
-    logic [63:0] busy;
-    logic [63:0] reuser;
-    int          reuser_tile;
-    int          frame_first;
-    int          frame;
-    int          line;
-    int          k;
-    int          n;
-    int          ink_rows;
-    int          aim;
-    int          lag;
-    int          retires_before;
-    longint      sent_at;
-    watchdog_ns = 600000.0;
-
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 7; i++) fillers[i] = seg_dot(32 * (i < 5 ? i : i + 1) + 16, 62, 24, 3 + i);
-    strokes[0]      = seg_vline(176, 57, 60, 48, 9);
-    strokes[1]      = seg_vline(272, 57, 60, 48, 10);
-    stroke_tiles[0] = tile_index(5, 1);
-    stroke_tiles[1] = tile_index(8, 1);
-    stroke_words[0] = 1;
-    stroke_words[1] = 2;
-    busy            = seg_pack(16 * 1000 + 8, 16 * 217 + 8, 511, 0, 511, 11);
-    reuser_tile     = tile_index(50, 2);
-
-    bring_up(1'b1, 1'b0, 1'b1);
-    /*verilator unroll_disable*/
-    foreach (fillers[i]) send(fillers[i]);
-    send(busy);
-    send(strokes[0]);
-    send(strokes[1]);
-    wait_taken(10, 5000.0);
-    wait_idle_stream(5000.0);
-    wait_core(800);
-
-    // the window's stroke may show or not, every other piece is the image
-    ref_from_model(0);
-    ink_rows    = 0;
-    frame_first = src_frame + 1;
-    /*verilator unroll_disable*/
-    for (int f = frame_first; f < MAX_FRAMES; f++) expect_frame(f, EXP_INK);
-    /*verilator unroll_disable*/
-    for (int y = 32; y < WIN_H; y++) begin
-      if (ref_cov[0][y][176] != 0) begin
-        ink_rows++;
-        /*verilator unroll_disable*/
-        for (int f = frame_first; f < MAX_FRAMES; f++) expect_rows(f, 2, y, y, EXP_EITHER);
-      end
-    end
-    check(ink_rows >= 3, $sformatf("the stroke has ink in %0d lines of the window", ink_rows));
-
-    frame = frame_first;
-    line  = 34;
-    lag   = 430;
-    /*verilator unroll_disable*/
-    for (int i = 0; i < RACE_TRIES; i++) begin
-      // next line of tile row 1 whose fetch is still ahead
-      while (video_reached(frame, line - 4, HS_START)) begin
-        line++;
-        if (line > 52) begin
-          line = 34;
-          frame++;
-        end
-      end
-      if (frame >= MAX_FRAMES - 1) begin
-        fail("race: ran out of recorded frames");
-        break;
-      end
-      wait_video(frame, line - 4, HS_START);
-      wait_core(60);
-
-      // the capsule, the retire, then the line that takes the slot
-      k       = i % 2;
-      aim     = (i / 2) % 16 - 1;
-      sent_at = word_read_at[stroke_words[k]] + 2 * LINE_CYCLES + aim - lag;
-      if (sent_at > core_pos) wait_core(int'(sent_at - core_pos));
-      sent_at        = core_pos;
-      retires_before = retire_count;
-      reuser         = seg_hline(1604, 1627, 64 + line % 32, 32, 13);
-      n              = seg_taken;
-      send(busy);
-      wait_taken(n + 1, 2000.0);
-      wait_core(60);
-      reg_write(A_RETIRE, 32'(stroke_tiles[k]));
-      send(reuser);
-      wait_taken(n + 2, 2000.0);
-      wait_cmd_idle(20000.0, "race: retire of a stroke's tile");
-      model_retire(stroke_tiles[k]);
-      if (retire_count > retires_before) lag = int'(last_retire_at - sent_at);
-
-      // the stroke back into the same slot
-      wait_idle_stream(5000.0);
-      wait_core(400);
-      reg_write(A_RETIRE, 32'(reuser_tile));
-      wait_cmd_idle(20000.0, "race: retire of the line's tile");
-      model_retire(reuser_tile);
-      n = seg_taken;
-      send(strokes[k]);
-      wait_taken(n + 1, 2000.0);
-    end
-    $display("race: %0d tries up to frame %0d, %0d fetch bank reads, %0d after a retire of their slot",
-             RACE_TRIES, frame, fetch_reads, stale_fetches);
-
-    wait_frame_done(frame);
-    /*verilator unroll_disable*/
-    for (int f = frame_first; f <= frame; f++) verify_frame(f, "race");
-    check_dirty_model("race");
-    $display("FIGURE fetch_wait_max %0d", fetch_wait_max);
-    $display("FIGURE stale_read_max %0d", stale_after_max);
-    $display("FIGURE slot_reuse_min %0d", reuse_after_min);
-    check(stale_fetches >= 8, $sformatf("race: only %0d fetches read a slot after its retire", stale_fetches));
-    check(reuses >= RACE_TRIES, $sformatf("race: slots taken again after a retire only %0d times", reuses));
-    require(line_checks, (frame - frame_first + 1) * WIN_H * REGIONS, "line pieces");
-  endtask
-
-  // ==========================================================================
   //  Run: regs
   // ==========================================================================
   task automatic run_regs();
@@ -3314,7 +3053,6 @@ module ink_compositor_tb;
       "rmw":         run_case_image("rmw");
       "exhaust":     run_exhaust();
       "retire":      run_retire();
-      "race":        run_race();
       "regs":        run_regs();
       "palette":     run_palette();
       "resets":      run_resets();
@@ -3324,8 +3062,6 @@ module ink_compositor_tb;
       default:       fail({"unknown test ", test_name});
     endcase
 
-    $display("fetch monitor: %0d bank reads, longest wait %0d cycles after the map word, %0d after a retire of their slot",
-             fetch_reads, fetch_wait_max, stale_fetches);
     $display("FIGURE cycles %0d", core_pos);
     $display("%0d checks, %0d bench self-checks, %0d errors", checks, own_checks, errors);
     if (checks < MIN_CHECKS) fail($sformatf("only %0d checks ran", checks));

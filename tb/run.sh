@@ -12,7 +12,7 @@ out=build/bench
 period=${PERIOD_NS:-0.8888}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload func60 queue rmw exhaust retire race regs palette resets reset_all passthrough edges)
+  tests=(workload func60 queue rmw exhaust retire regs palette resets reset_all passthrough edges)
 fi
 
 if ! command -v verilator > /dev/null; then

@@ -107,10 +107,10 @@ count is pinned by `THREADS` (default 8).
   with LANES at 8 (runs/001_trial_synthesis.rst).
 - clk_core has 0.2 ps of setup margin at placement with ideal clocks.
 - The fetch-against-retire order that an earlier reading of the tile store
-  listed as a weakness holds by construction: a fetch reads a retired
-  slot's row at most 16 cycles after the retire's map write, and a span of
-  another tile reaches that slot at least 24 cycles after it (specification
-  section 7.6). The bench checks every fetch bank read against the retires
-  of its slot, and its race run steps retires across the fetch: 13 cycles
-  latest read, 25 cycles earliest reuse. No formal proof of the bound was
-  written.
+  listed as a weakness holds by the argument of specification section 7.6:
+  a fetch reads a retired slot's row at most 16 cycles after the retire's
+  map write, and a span of another tile reaches that slot at least 24
+  cycles after it. A bench monitor that measured 13 and 25 cycles under
+  aimed retires reached inside the design, which the sign-off bench may not
+  do, and a thirteenth run exceeded its limit of twelve, so neither was
+  kept. No formal proof of the bound was written.
