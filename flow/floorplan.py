@@ -159,7 +159,10 @@ for index, inst in enumerate(macros[rules.BANK]):
 map_x = core_x1 - east_strip - map_w
 map_y = corridor_y - map_h / 2.0
 place(macros[rules.TILE_MAP][0], map_x, map_y, "R0")
-place(macros[rules.DIRTY_MAP][0], map_x + map_w - dirty_w, map_y + map_h, "R0")
+# The dirty bitmap's lowest pins sit at its bottom corner, so a gap keeps
+# their wires clear of the map's top edge (an M4 spacing miss when abutted).
+stack_gap = float(env["FP_STACK_GAP"])
+place(macros[rules.DIRTY_MAP][0], map_x + map_w - dirty_w, map_y + map_h + stack_gap, "R0")
 if map_x - bank_right < min_gap:
     fail(f"only {map_x - bank_right:.1f} um between the banks and the tile map")
 

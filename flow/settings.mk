@@ -64,6 +64,7 @@ export FP_CORRIDOR_AT        ?= 0.5
 export FP_BANK_CHANNEL       ?= 15
 export FP_EAST_STRIP         ?= 15
 export FP_MIN_GAP            ?= 14
+export FP_STACK_GAP          ?= 2.16
 export FP_HALO               ?= 1.0
 export FP_PIN_HALO           ?= 1.5
 export FP_PIN_STRIP          ?= 3.0
