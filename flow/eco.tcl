@@ -54,9 +54,16 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Setup is repaired by sizing and threshold swaps alone. On run 005's
+# layout the resizer stopped with RSZ-0074 (a global route that reached one
+# of a net's seven pins) even so; the stop is reported and hold repair goes
+# on.
 if { $repair_setup } {
-    repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-        -repair_tns $::env(CTS_REPAIR_TNS)
+    if { [catch { repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning \
+                      -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+                      -repair_tns $::env(CTS_REPAIR_TNS) } message] } {
+        puts "eco $mode: setup repair stopped: $message"
+    }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
