@@ -66,7 +66,7 @@ REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: cts groute route eco eco_shift finish gds route-image
+.PHONY: cts groute route eco eco_shift finish gds views route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -133,6 +133,36 @@ gds: finish
 	  --outputs $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/route.png \
 	  -- klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
 	     -rd gds=$(FLOW_DIR)/6_final.gds -rd image=$(FLOW_DIR)/reports/route.png
+
+# ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist and SPEF are the finish and gds stages' own. The Liberty
+# views are written from the main mode, one corner a session.
+VIEW_LIBS_slow    = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
+VIEW_LIBS_fast    = $(FAST_LIBS)
+VIEW_TARGETS      = views-lef $(foreach mode,$(MODES),views-sdc-$(mode)) \
+                    $(foreach corner,slow typical fast,views-lib-$(corner))
+
+views: gds $(VIEW_TARGETS)
+	@ls -l $(FLOW_DIR)/views $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
+
+views-lef: finish
+	@VIEW_KIND=lef $(STAMP) views_lef --dir $(FLOW_DIR) --after finish \
+	  --inputs flow/views.tcl --env VIEW_KIND \
+	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP).lef -- $(OPENROAD) flow/views.tcl
+
+views-sdc-%: finish
+	@VIEW_KIND=sdc VIEW_MODE=$* $(STAMP) views_sdc_$* --dir $(FLOW_DIR) --after finish \
+	  --inputs flow/views.tcl $(ROUTE_SDC) --env VIEW_KIND VIEW_MODE \
+	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$*.sdc -- $(OPENROAD) flow/views.tcl
+
+views-lib-%: finish
+	@VIEW_KIND=timing VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	  $(STAMP) views_lib_$* --dir $(FLOW_DIR) --after finish \
+	  --inputs flow/views.tcl $(ROUTE_SDC) --env VIEW_KIND VIEW_CORNER VIEW_LIBS MAIN_MODE \
+	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$*.lib -- $(OPENROAD) flow/views.tcl
 
 # ----------------------------------------------------------------------------
 #  Stage reports

@@ -20,4 +20,6 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
 002    c3e28e6 / e751786           placed    +0.2     0       -      -         -      84,949       002_first_placement.rst
 003    c3e28e6 / e751786 (clean)   placed    +0.2     0       -      -         -      84,949       003_landing_checks.rst
 004    c3e28e6 / route trial       groute    -31.8    -       -39.3  0         5,031  -            004_first_clock_tree.rst
+005    c3e28e6 / f7d5800           routed    -116.0   -       -104.6 0         1      96,320       005_first_route.rst
+006    673a7e5 (freeze)            synth     -        -       -      -         -      87,076       006_rtl_freeze.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========
