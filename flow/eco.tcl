@@ -93,10 +93,35 @@ dict for {name net} $touched {
 puts "eco $mode: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -output_drc [flow_path reports/$::env(ECO_OUTPUT)_drc.rpt] \
-    -verbose 1
+# The router can stop on a pin that an untouched net reaches (DRT-1231, no
+# access point), once cells beside it have moved. That net is then routed
+# again too.
+for { set attempt 0 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter $::env(DROUTE_END_ITERATION) \
+            -output_drc [flow_path reports/$::env(ECO_OUTPUT)_drc.rpt] \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+        break
+    }
+    if { $attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+        flow_error "detailed route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+        flow_error "detailed route stopped at $inst_name/$pin_name, which is not in the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco $mode: $inst_name/$pin_name had no access point, [$net getName] is routed again"
+}
 global_connect
 check_supply_pins
 

@@ -8,8 +8,17 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-load_corners 6_4_eco.odb
+load_corners 6_3_eco.odb
 read_built_sdc $::env(MAIN_MODE)
+
+# ----------------------------------------------------------------------------
+#  Setup repair by threshold swaps
+# ----------------------------------------------------------------------------
+source [file join $flow_scripts vt_swap.tcl]
+foreach corner {slow fast} {
+    read_spef -corner $corner [flow_path 6_3_eco.spef]
+}
+swap_to_slvt $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_MAX_PCT)
 
 # ----------------------------------------------------------------------------
 #  Fill and supplies

@@ -42,6 +42,8 @@ export GROUTE_ITERATIONS    ?= 50
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
 export ECO_SETUP_MARGIN_PS  ?= 0
+export VT_SWAP_ROUNDS       ?= 4
+export VT_SWAP_MAX_PCT      ?= 30
 
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
@@ -66,7 +68,7 @@ REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: cts groute route eco eco_shift finish gds views route-image
+.PHONY: cts groute route eco finish gds views route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -106,22 +108,13 @@ eco: route
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
 	  -- $(OPENROAD) flow/eco.tcl
 
-# Shift hold, on the shift clock's own trees
-eco_shift: eco
-	@ECO_MODE=$(HOLD_MODE) ECO_SETUP=0 ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_eco \
-	  $(STAMP) eco_shift --dir $(FLOW_DIR) --after eco \
-	  --inputs flow/eco.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env $(ECO_ENV) \
-	  --outputs $(FLOW_DIR)/6_4_eco.odb $(FLOW_DIR)/6_4_eco.spef \
-	  -- $(OPENROAD) flow/eco.tcl
-
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
 # ----------------------------------------------------------------------------
-finish: eco_shift
-	@$(STAMP) finish --dir $(FLOW_DIR) --after eco_shift \
-	  --inputs flow/finish.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS \
+finish: eco
+	@$(STAMP) finish --dir $(FLOW_DIR) --after eco \
+	  --inputs flow/finish.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 	            $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
 	  -- $(OPENROAD) flow/finish.tcl
@@ -189,5 +182,4 @@ $(eval $(call stage_reports,cts,5_cts.odb,placement,))
 $(eval $(call stage_reports,groute,6_1_groute.odb,global_routing,))
 $(eval $(call stage_reports,route,6_2_route.odb,extracted,6_2_route.spef))
 $(eval $(call stage_reports,eco,6_3_eco.odb,extracted,6_3_eco.spef))
-$(eval $(call stage_reports,eco_shift,6_4_eco.odb,extracted,6_4_eco.spef))
 $(eval $(call stage_reports,finish,6_final.odb,extracted,6_final.spef))
