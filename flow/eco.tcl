@@ -8,6 +8,17 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The routed repair is off by default (ECO_REPAIR 0) and the routed layout
+# passes through unchanged. On 673a7e5's layout its detailed route stopped
+# twice on pins without access points (DRT-1231) once the hold buffers had
+# moved their neighbours, and the third attempt stayed at 1,302 violations.
+if { !$::env(ECO_REPAIR) } {
+    file copy -force [flow_path $::env(ECO_INPUT).odb] [flow_path $::env(ECO_OUTPUT).odb]
+    file copy -force [flow_path $::env(ECO_INPUT).spef] [flow_path $::env(ECO_OUTPUT).spef]
+    puts "eco: repair off, $::env(ECO_INPUT) passed through"
+    exit
+}
+
 # One mode a session: ECO_MODE's constraints, setup repaired only where
 # ECO_SETUP is 1. ECO_INPUT and ECO_OUTPUT name the databases without their
 # extension; each has a SPEF beside it.

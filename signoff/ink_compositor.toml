@@ -6,10 +6,14 @@ include = "signoff/ink_compositor.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's folder, which -D flow=... can point elsewhere
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 #  Macros

@@ -77,18 +77,39 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 make ci
 ```
 
-runs the model tests, the unit benches (each with its own set of broken
-RTL copies that must fail), `signoff run signoff/ink_compositor.toml --only
-lock,design,bench,coverage,mutants`, the layout flow through placement (which fails
-on an unconstrained endpoint, an SDC object that matches nothing, an
-illegal macro or an unconnected supply pin), `signoff run --early` on the
-placed database, the floorplan and scan check and the scan shift
-simulation. `.ci/run` installs what it needs and runs it with an empty HOME.
-On a clean checkout it took 36 minutes in run 003 and 46 minutes with the scan shift and four-state simulations added (commit 85f3713).
+runs the model tests (with the tests of the layout checks' judge), the
+unit benches (each with its own set of broken RTL copies that must fail),
+`signoff run signoff/ink_compositor.toml --only
+lock,design,bench,coverage,mutants`, the layout flow through placement
+(which fails on an unconstrained endpoint, an SDC object that matches
+nothing, an illegal macro or an unconnected supply pin), `signoff run
+--early` on the placed database, the floorplan and scan check and the scan
+shift simulation. `.ci/run` installs what it needs and runs it with an
+empty HOME. On a clean checkout it took 34 minutes at commit 5fe4d48 (7 of
+7 steps passed).
+
+The routed layout and its sign-off come from
+
+```
+make signoff
+```
+
+which builds the layout to GDS (`make gds`: clock trees, global and
+detailed routing, the routed ECO, threshold swaps, fill and stream-out),
+then runs the full `signoff run` (SIGNOFF_ARGS=--record writes
+runs/signoff.csv), the layout targets of tests/layout (skew, insertion
+delay and Gray spread at SS, TT and FF in func120 and func60, SLVT share,
+utilization), the scan shift simulation on the routed database, the
+four-state reset simulation and the clock-mux switching simulation. From a
+clean checkout the layout takes about two hours at 8 threads. `make views`
+writes the hand-off views (LEF, a Liberty view for each corner, the SDC of
+each mode) beside the GDS, netlist and SPEF in build/flow.
 
 Other targets: `make bench` (the bench's runs outside the sign-off tool),
-`make synth`, `make floorplan`, `make place`, `make check-floorplan`.
-Stages restart from the first one whose inputs changed by content. Thread
+`make synth`, `make floorplan`, `make place`, `make check-floorplan`,
+`make cts`, `make groute`, `make route`, `make eco`, `make finish`,
+`make layout-checks`. Stages restart from the first one whose inputs
+changed by content, the command and its thread count included. Thread
 count is pinned by `THREADS` (default 8).
 
 ## Open items
