@@ -76,10 +76,10 @@ reason = "pixel reset input, asserted and released at any time, taken by the pix
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset_sync.reset_out", "u_pixel_reset_sync.reset_out", "bus_reset_q"]
+from   = ["u_core_reset_sync.reset_out", "u_pixel_reset_sync.reset_out", "u_palette_bus_to_pixel.src_reset_late_n"]
 to     = ["u_core_ok_*.sync_meta", "u_pixel_ok_*.sync_meta", "u_bus_ok_*.sync_meta"]
 modes  = ["func120", "func60"]
-reason = "each domain's reset reaches the other two through two-flop synchronizers, which clear the handshakes at both ends"
+reason = "each domain's reset reaches the other two through two-flop synchronizers, which clear the handshakes at both ends; synthesis merges the bus reset register bus_reset_q into the palette handshake's src_reset_late_n, an equal register"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -132,3 +132,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow, and functional operation holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------------
+#  Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is taken as a 32-bit word at haddr[11:2], bursts and protection are not used, and only htrans[1] separates a transfer from IDLE and BUSY (interface specification, sections 1 and 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a field in bits 31 and 30 (the palette's RGB is [29:0]), so writes ignore them"
