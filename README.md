@@ -12,33 +12,43 @@ flat ASAP7 block at 1.125 GHz with 13 SRAM macros, closing two panel modes
 and scan shift, on one layout. It also carries two stages of the display
 fabric's 256-bit read-data channel from its west edge to its east edge.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-The design is not signed off. It is placed, and its placed timing meets
-the period at SS in all three modes. Clock trees, routing, GDS and the full
-`signoff` run are still open. The targets are listed below against the
-measured results, with the run and commit that each comes from.
+The design is not signed off. The RTL is frozen at commit 673a7e5 (run
+006: 87,076 cells synthesized, 10,673.3 um2 of standard cells, a
+164.00 x 328.05 um die and a 159.68 x 323.73 um core at 53.0%
+utilization). That RTL has been routed to GDS, with no routing violation,
+and the full `signoff run` has judged it in func120, func60 and shift
+(run 007, flow commit c2c62c0). The run's verdict is SIGNOFF_VERDICT, with
+setup, hold and slew misses on the routed layout and the mutants bar open,
+each listed in signoff/pending with its figure; its figures are in
+runs/signoff.csv. `make views` has written the hand-off views (LEF,
+Liberty at SS, TT and FF, the SDC of each mode) of this layout. The targets are listed below against the measured
+results, with the run and commit that each comes from.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Size | about 50,000 cells | 86,107 synthesized, 84,949 placed (LANES 8) | runs 001, 002 | over the plan, see runs/001 |
-| Setup at SS, func120 / func60 / shift | WNS >= 0 | +0.2 / +0.2 / +2027.5 ps, placed, ideal clocks | run 002 (RTL c3e28e6) | met at placement; routed timing open |
-| Hold at SS and FF | >= 0 | met after the tree (+6.0 / +5.0 ps), -39.3 ps at global route before repair | run 004 (trial) | open |
-| Uncertainty, port budgets, 700 ps crossing bound | as the limits | SDC accepted by `signoff --early` (sdc 36/36, constrained 26/26, exceptions 3/3) | run 002 database | met before routing |
-| Skew / insertion | 80 ps; 350 ps core, 420 ps pixel | core 146 / 471 ps, pixel 199 / 558 ps | run 004 (trial) | missed, open |
-| SLVT share | at most 32% | 14.8% of placed cells | run 002 | met |
-| Static IR drop | 3% per rail | not measured yet | - | open |
-| Utilization, outline | 53%, 2:1 | 53.0% at floorplan (53.9% placed), 163.89 x 327.78 um | run 002 | met |
-| Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench run func60 (commit 7e776d0) | met |
-| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload | met |
-| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload | met |
-| Clock-mux switching | no pulse shorter than the faster clock's high phase | shortest pulse 1417.2 ps against 1417.2 ps over about 1,800 switches | tests/clock_mux | met |
-| Bench | BENCH PASS in every run | 12 of 12 runs | `signoff --only bench` | met |
+| Size | about 50,000 cells | 87,076 synthesized (LANES 8), 109,552 routed with taps, tree and repair cells | runs 001, 006, 007 | over the plan, see runs/001 |
+| Setup at SS, func120 / func60 / shift | WNS >= 0 | -7.7 / -7.7 ps (2 endpoints, an axiw_rdata input path) / met | `signoff` run 007 | open, signoff/pending |
+| Hold at SS, TT and FF | >= 0 | -20.2 ps (6 endpoints), -20.3 ps (68), -38.5 ps (1,197; 1,225 in shift) | `signoff` run 007 | open, signoff/pending |
+| Slew | Liberty's 320 ps | 163 pins over at SS (worst 444.6 ps), 23 at TT, 48 at FF | `signoff` run 007 | open, signoff/pending |
+| Uncertainty, port budgets, 700 ps crossing bound, port registers | as the limits | sdc, constrained and exceptions pass; clk_core port registers 47.0 ps from the mean at SS (bound 44.4), clock-pin slew 163.7 ps at TT (bound 60) | `signoff` run 007 | open (port skew, clock slew), signoff/pending |
+| Skew | 80 ps per domain, both pixel modes | clk_core 139.5, pixel 139.8 ps at SS (102.4 and 113.2 at FF); hclk 16.3 | tests/layout, run 007 | missed, open |
+| Insertion delay | 350 ps clk_core, 420 ps pixel | latest 590.7 and 666.5 ps at SS (means 501.0 and 581.0), 362.9 and 432.7 at FF | tests/layout, run 007 | missed, open |
+| Gray line-count spread | within one core period (888.8 ps) | 161.8 ps at SS | tests/layout, run 007 | met |
+| SLVT share | at most 32% | 14.5% of routed standard cells | tests/layout, run 007 | met |
+| Static IR drop | 3% per rail | 1.24% on VDD, 1.22% on VSS (8.7 mV), estimate from the macros' specified power | `signoff` run 007 | met |
+| Utilization, outline | 53%, 2:1 | 53.0% at floorplan, 55.9% routed; 164.00 x 328.05 um | runs 006, 007 | met |
+| Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench, RTL 673a7e5 | met |
+| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 007 | met |
+| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 007 | met |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | 9 checks pass; shortest pulse 1417.2 ps against 1417.2 ps | tests/clock_mux | met |
+| Bench | BENCH PASS in every run | 12 of 12 runs | `signoff` run 007 | met |
 | Reset, four-state | no control output unknown after reset | 82 checks pass in func120 and func60 | tests/four_state | met |
-| Scan shift | every chain shifts | 16 of 16 chains deliver their pattern after their traced length | tests/scan_shift on run 002's database | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.0% branches | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | `signoff --only mutants` | open, see signoff/pending |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | not run | - | open |
+| Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 007 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | `signoff` run 007 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | `signoff --only mutants` at dacd20e | open, signoff/pending |
+| Routing, LVS, DRC | SIGNOFF PASS | routing, LVS and DRC pass (DRC on 113 of the die's 561 windows; 49,910 markers in 16 rules that stock blocks also break, not judged); the RTL correspondence check shows 83 registers unmatched after synthesis renamed some | `signoff` run 007 | met; RTL correspondence open, signoff/pending |
 
 ## Documents
 
@@ -114,19 +124,30 @@ count is pinned by `THREADS` (default 8).
 
 ## Open items
 
-- The full `signoff` run, clock trees, routing, GDS, hold, skew, insertion
-  delay and IR drop have not been run to completion. The stages after
-  placement (flow/route.mk: `make cts`, `groute`, `route`, `finish`, `gds`)
-  ran through global route in run 004, with a 471 ps mean insertion and
-  146 ps skew on clk_core (targets 350 ps and 80 ps), no global-route
-  overflow and -31.8 ps setup at SS after repair. Detailed routing was only
-  tried for two iterations, and the route, finish and gds targets have not
-  run end to end.
-- The bench catches 24 of the 30 drawn mutants (the bar is 26); the
-  survivors and their reasons are in signoff/pending.
-- The synthesized design has 86,107 cells, 1.7 times the planned 50,000,
+- Hold, slew and two setup endpoints on the routed layout (signoff/pending).
+  Hold and slew are repaired before routing only. The routed ECO
+  (flow/eco.tcl, `ECO_REPAIR=1`) reads the extracted parasitics, but its
+  setup repair stopped with RSZ-0074 and its detailed route stopped on pins
+  without access points (DRT-1231) and then did not converge, so it is off
+  by default (run 007). Setup at finish is repaired by threshold swaps
+  alone (flow/vt_swap.tcl).
+- Skew and insertion delay miss their targets in clk_core and the pixel
+  domain at every corner (tests/layout). The clock gates' subtrees are
+  balanced by delay ahead of early gates (flow/clock_gates.tcl), but the
+  routed spread is still 139.5 ps at SS, and the insertion follows from a
+  clock entering at the west edge of a 328 um tall block.
+- The bench catches 24 of the 30 drawn mutants (the bar is 26). Reading the
+  RTL shows that three of the survivors change no output; each survivor's
+  reason is in signoff/pending.
+- scan_out[13] has no buffer at its port (signoff/pending).
+- The synthesized design has 87,076 cells, 1.74 times the planned 50,000,
   with LANES at 8 (runs/001_trial_synthesis.rst).
-- clk_core has 0.2 ps of setup margin at placement with ideal clocks.
+- The router's own checker marks 387 places after fill, where the router
+  itself reported none and sign-off's routing check passes. They were not
+  examined.
+- One STATUS read shows PALETTE_BUSY with no commit written, at the onset
+  of a pixel reset. The specification does not define STATUS there; it was
+  seen in a probe of the bench and was not examined further.
 - The fetch-against-retire order that an earlier reading of the tile store
   listed as a weakness holds by the argument of specification section 7.6:
   a fetch reads a retired slot's row at most 16 cycles after the retire's
@@ -135,3 +156,5 @@ count is pinned by `THREADS` (default 8).
   aimed retires reached inside the design, which the sign-off bench may not
   do, and a thirteenth run exceeded its limit of twelve, so neither was
   kept. No formal proof of the bound was written.
+- Figures that involve the SRAMs rest on their typical-only views, derated
+  by 10%, and are estimates.
