@@ -19,11 +19,15 @@ The design is not signed off. The RTL is frozen at commit 673a7e5 (run
 164.00 x 328.05 um die and a 159.68 x 323.73 um core at 53.0%
 utilization). That RTL has been routed to GDS, with no routing violation,
 and the full `signoff run` has judged it in func120, func60 and shift
-(run 007, flow commit c2c62c0). The run's verdict is SIGNOFF_VERDICT, with
-setup, hold and slew misses on the routed layout and the mutants bar open,
-each listed in signoff/pending with its figure; its figures are in
-runs/signoff.csv. `make views` has written the hand-off views (LEF,
-Liberty at SS, TT and FF, the SDC of each mode) of this layout. The targets are listed below against the measured
+(run 007, flow commit c2c62c0). The recorded run ended in SIGNOFF FAIL:
+23 checks passed, and its misses are setup, hold and slew on the routed
+layout, port skew and clock-pin slew, an unbuffered scan output, register
+names that synthesis changed and the mutants bar. Each stands in
+signoff/pending with its figure. The rows of the clock and RTL checks were
+written while that run was under way, so it reported those two as failed
+rather than open. Its figures are in runs/signoff.csv. `make views` has
+written the hand-off views (LEF, Liberty at SS, TT and FF, the SDC of each
+mode) of this layout. The targets are listed below against the measured
 results, with the run and commit that each comes from.
 
 | Target | Specification | Measured | Source | State |
