@@ -564,7 +564,9 @@ area, 53% at the start. The macros take 15,830 um2 (8 x 1,404.5 for the
 banks, 3,387 for the tile map, 361 for the dirty bitmap and 3 x 281 for the
 line buffer). The outline is twice as tall as it is wide, because the
 166.6 um tile map cannot stand in a block half as tall as it is wide. The
-final outline is fixed at RTL freeze from the synthesized area.
+final outline is fixed at RTL freeze from the synthesized area: a die of
+164.00 x 328.05 um with a 159.68 x 323.73 um core (RTL 673a7e5, 10,673.3
+um2 of standard cells before scan).
 
 The eight banks stand in two rows of four across the middle, each pair
 mirrored so that its pins face a shared channel where the read-modify-write

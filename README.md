@@ -72,9 +72,9 @@ results, with the run and commit that each comes from.
 | models/ | simulation models of the four SRAM macros |
 | model/ | Python reference model; model/generate_cases.py writes tests/cases/ |
 | tb/ | self-checking top-level testbench (Verilator) |
-| tests/ | model tests, unit benches, clock-mux simulation, generated cases |
+| tests/ | model tests, unit benches, generated cases, clock-mux, four-state and scan shift simulations, layout targets (tests/layout) |
 | constraints/ | SDC of the modes func120, func60 and shift |
-| flow/ | OpenROAD and Yosys stages, OpenDB scripts, checks |
+| flow/ | OpenROAD and Yosys stages to GDS and hand-off views, OpenDB scripts, checks |
 | signoff/ | sign-off configuration, locked limits and pending items |
 
 ## Tools
