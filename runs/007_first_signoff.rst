@@ -76,6 +76,12 @@ Its lines are in 007_first_signoff/verdict_record.txt, and the worst setup
 and hold path of each mode and corner in 007_first_signoff/worst_paths.txt
 (written by flow/excerpt_paths.py).
 
+A second full run without --record, with the complete pending list and
+the same configuration, ended in SIGNOFF OPEN: 24 checks passed, its
+record check among them (within 2% of runs/signoff.csv), and mutants, rtl,
+slack, clocks and electrical were open. Its lines are in
+007_first_signoff/verdict.txt.
+
 The checks that passed include gatesim (every bench run on the synthesized
 and final netlists from four starts), equivalence, LVS, routing, DRC (no
 judged marker on 113 of the die's 561 windows; 49,910 markers in 16 rules
