@@ -117,8 +117,50 @@ def port_net(name):
     return bterm
 
 
+def remove_dead_drivers(net):
+    """Remove the buffers and ties that drove a net which now has no load."""
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+            continue
+        for iterm in list(net.getITerms()):
+            driver = iterm.getInst()
+            iterm.disconnect()
+            base, _ = rules.base_master(driver.getMaster().getName())
+            if not base.startswith(("BUF", "HB", "INV", "TIE")):
+                continue
+            signals = [term for term in driver.getITerms()
+                       if term.getSigType() not in ("POWER", "GROUND")]
+            if any(term.getNet() is not None for term in signals if term.isOutputSignal()):
+                continue
+            for term in signals:
+                if term.getNet() is not None:
+                    pending.append(term.getNet())
+                    term.disconnect()
+            odb.dbInst_destroy(driver)
+        odb.dbNet_destroy(net)
+
+
+def place_at_port(inst, bterm):
+    """Put a cell on the row site nearest to a port pin, inside the core."""
+    found, x, y = bterm.getFirstPinLocation()
+    if not found:
+        fail(f"port {bterm.getName()} is not placed")
+    core = block.getCoreArea()
+    master = inst.getMaster()
+    x = min(max(x - master.getWidth() // 2, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y - master.getHeight() // 2, core.yMin()), core.yMax() - master.getHeight())
+    row = min(block.getRows(), key=lambda row: abs(row.getOrigin()[1] - y))
+    row_x, row_y = row.getOrigin()
+    site = row.getSite().getWidth()
+    inst.setOrient(row.getOrient())
+    inst.setLocation(row_x + (x - row_x) // site * site, row_y)
+    inst.setPlacementStatus("PLACED")
+
+
 rows = []
-buffer_master = masters[f"BUFx2_ASAP7_75t_{env['FLOP_VT']}"]
+buffer_master = masters[f"BUFx4_ASAP7_75t_{env['FLOP_VT']}"]
 for domain, ports in rules.CHAIN_PORTS.items():
     for index, chain in zip(ports, chain_orders(domains[domain], rules.CHAINS[domain])):
         # No chain ends on a synchronizer's first stage. The scan ports are
@@ -146,36 +188,36 @@ for domain, ports in rules.CHAIN_PORTS.items():
             net = output_net(inst, index)
             previous = inst
 
-        # Scan output: the last flop's net, through a buffer where that net
-        # already drives a port
+        # Scan output
+        # The last flop reaches its port through a buffer placed at the pin,
+        # so that the port is driven alike in every chain and the flop's own
+        # loads stay apart from the port wire. Synthesis drives the port low
+        # through a buffer and a tie cell, which are removed first.
         scan_out = port_net(f"scan_out[{index}]")
         old_net = scan_out.getNet()
         scan_out.disconnect()
-        if net.getBTerms():
-            buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{index}")
-            buffer.findITerm("A").connect(net)
-            net = odb.dbNet_create(block, f"scan_out_{index}")
-            buffer.findITerm("Y").connect(net)
-        scan_out.connect(net)
-        if old_net is not None and not old_net.getBTerms():
-            loads = [iterm for iterm in old_net.getITerms() if iterm.isInputSignal()]
-            if not loads:
-                for iterm in list(old_net.getITerms()):
-                    driver = iterm.getInst()
-                    iterm.disconnect()
-                    if all(term.getNet() is None for term in driver.getITerms()
-                           if term.getSigType() not in ("POWER", "GROUND")):
-                        odb.dbInst_destroy(driver)
-                odb.dbNet_destroy(old_net)
-        rows.append((index, domain, len(chain), chain[0].getName(), chain[-1].getName(), length))
+        if old_net is not None:
+            remove_dead_drivers(old_net)
+        buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{index}")
+        buffer.findITerm("A").connect(net)
+        port_wire = odb.dbNet_create(block, f"scan_out_{index}")
+        buffer.findITerm("Y").connect(port_wire)
+        scan_out.connect(port_wire)
+        place_at_port(buffer, scan_out)
+        (x0, y0), (x1, y1) = center(chain[-1]), center(buffer)
+        to_buffer = abs(x1 - x0) + abs(y1 - y0)
+        rows.append((index, domain, len(chain), chain[0].getName(), chain[-1].getName(),
+                     length, to_buffer))
 
 # ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
 lines = ["Scan chain report", "", "Chains as stitched after global placement:", ""]
-lines.append(f"{'chain':>5s} {'domain':8s} {'flops':>6s} {'length um':>10s}  first / last")
-for index, domain, count, first, last, length in rows:
-    lines.append(f"{index:5d} {domain:8s} {count:6d} {length:10.0f}  {first} / {last}")
+lines.append(f"{'chain':>5s} {'domain':8s} {'flops':>6s} {'length um':>10s} {'to port um':>10s}"
+             "  first / last")
+for index, domain, count, first, last, length, to_buffer in rows:
+    lines.append(f"{index:5d} {domain:8s} {count:6d} {length:10.0f} {to_buffer:10.0f}"
+                 f"  {first} / {last}")
 lines.append("")
 lines.append(f"scan flops stitched: {sum(row[2] for row in rows)}")
 report = "\n".join(lines) + "\n"

@@ -24,7 +24,10 @@ read_slang --ignore-assertions --top $top {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-synth -flatten -top $top -run :fine
+# State machines keep their RTL encoding. Yosys recodes them one-hot, which
+# renames the state bits and adds unnamed copies of a state that is also
+# read as data, so those registers have no partner in the RTL.
+synth -flatten -nofsm -top $top -run :fine
 synth -top $top -run fine:check -noabc
 chformal -remove
 delete t:\$print
@@ -35,6 +38,7 @@ delete t:\$print
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 opt -purge
+select -assert-none t:\$_*DFF* n:\$* %i
 
 # ----------------------------------------------------------------------------
 #  Flops and logic
