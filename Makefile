@@ -66,7 +66,7 @@ global_place: scan
 	@$(STAMP) global_place --dir $(FLOW_DIR) --after scan \
 	  --inputs flow/global_place.tcl $(TIMING_TCL) $(SDC_DIR)/$(MAIN_MODE).sdc $(wildcard $(SDC_DIR)/*.tcl) \
 	  --env MAIN_MODE PLACE_DONT_USE PLACE_DENSITY PLACE_PAD SIGNAL_LAYERS CLOCK_LAYERS \
-	        SYNTH_TIEHI SYNTH_TIELO \
+	        SYNTH_TIEHI SYNTH_TIELO TREE_DOMAINS \
 	  --outputs $(FLOW_DIR)/4_1_global.odb \
 	  -- $(OPENROAD) flow/global_place.tcl
 
@@ -121,4 +121,6 @@ clean:
 # ----------------------------------------------------------------------------
 include ci.mk
 include flow/route.mk
+include flow/views.mk
+include flow/picture.mk
 include tests/layout/layout.mk

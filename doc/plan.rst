@@ -599,12 +599,55 @@ input port to first register               400 ps outside, buffer and setup
 =========================================  =====================================
 
 Sign-off holds every register on a port path within 44 ps (5% of the
-period) of the domain's mean clock arrival, so the core tree has a trunk to
-a root at the sinks' centroid and balanced taps for port registers. Targets
-are 350 ps insertion on clk_core, 420 ps on the pixel tree through its mux
-and 80 ps skew in every domain and both pixel modes. SLVT is at most 32% of
-cells. Static IR drop is at most 3% per rail, with 3.0 mW per bank, 2.0 mW
-for the tile map and 1.0 mW per 128x64 macro.
+period) of the domain's mean clock arrival. Targets are 350 ps insertion on
+clk_core, 420 ps on the pixel tree through its mux and 80 ps skew in every
+domain and both pixel modes. SLVT is at most 32% of cells. Static IR drop is
+at most 3% per rail, with 3.0 mW per bank, 2.0 mW for the tile map and
+1.0 mW per 128x64 macro.
+
+13.1 Clock trees
+----------------
+
+Each tree is built from the floorplan rather than by the tree builder. The
+test mux, and for the pixel clock the glitch-free mux, stand as fixed cells
+in the rows beside the clock port, so the port net is a few um long. A root
+buffer beside the mux drives a trunk to the centre of the domain's sinks,
+where an H-tree starts. Each H-tree level halves its box across the longer
+side, or quarters it where the box is nearly square, until there is a tap
+for every eight leaf drivers. A leaf driver serves at most 16 registers
+within 20 um. Free registers get a buffer, and gated registers get their
+clock gate, which is cloned for each such cluster and placed at its
+registers. Gated and free registers therefore pass the same number of
+stages, with no delay cells. The root, H-tree and tap nets take a
+non-default rule of twice the width and spacing on M5 to M7. The tree cells
+are SLVT (BUFx24 in the H-tree, BUFx16f at the taps, BUFx10 and ICGx4 at
+the leaves), which adds about 700 cells to the SLVT share.
+
+The stages of each tree add up to its insertion as below, at SS with
+placement parasitics (run 008, before timing repair). A stage's delay
+includes the wire that it drives.
+
+==============================  ============  ==========================
+Stage                           clk_core ps   pixel clock (pix_hi) ps
+==============================  ============  ==========================
+port net                        2             4
+glitch-free mux                 --            51
+test mux                        33            33
+root buffer and trunk           24 + 45       26 + 91
+H-tree levels below the top     45, 52, 39    47, 46
+tap                             32            35
+leaf buffer or clock gate       19 to 35      23
+insertion (latest register)     322           395
+target                          350           420
+skew (all registers)            43            38 (pixel mux flops apart)
+==============================  ============  ==========================
+
+The pixel trunk climbs 160 um to the centre of its sinks, because the
+palette's 480 pending registers stand at the north edge beside the bus
+registers that load them, while the rest of the domain stands along the
+south edge. A placement band for the pixel registers at the south edge was
+tried and dropped: the placer kept every other cell out of the band, and
+the wire length rose by 44%.
 
 14. Test
 ========

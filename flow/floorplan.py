@@ -96,6 +96,12 @@ core_height = round((aspect * die_width - 2.0 * margin) / row_height) * row_heig
 die_width = core_width + 2.0 * margin
 die_height = core_height + 2.0 * margin
 
+# Since RTL freeze the core keeps its frozen size, whatever the netlist's area.
+if env.get("FP_CORE_SIZE"):
+    core_width, core_height = (float(value) for value in env["FP_CORE_SIZE"].split())
+    die_width = core_width + 2.0 * margin
+    die_height = core_height + 2.0 * margin
+
 design.evalTclString(
     f"initialize_floorplan -site asap7sc7p5t"
     f" -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"

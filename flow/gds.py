@@ -32,7 +32,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"gds: no cell {top_name} in {def_file}")
+    print(f"gds: no cell {top_name} in {def_file}")
+    sys.exit(1)
 
 # ----------------------------------------------------------------------------
 #  Cell layouts
@@ -69,7 +70,8 @@ for cell in streamed.each_cell():
         print(f"gds: {cell.name} has no layout")
         errors += 1
 if errors:
-    sys.exit(f"gds: {errors} errors")
+    print(f"gds: {errors} errors")
+    sys.exit(1)
 
 streamed.write(gds)
 instances = sum(1 for _ in streamed_top.each_inst())

@@ -28,6 +28,97 @@ foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT)
 
 # ----------------------------------------------------------------------------
+#  Clock muxes at their ports
+# ----------------------------------------------------------------------------
+# Each entry of TREE_DOMAINS names a test mux, its clock port and any other
+# clock cells that stand there. They are fixed in the rows beside the port,
+# on free sites, so that the port nets stay short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set fixed_boxes [list]
+foreach inst [$block getInsts] {
+    if { [$inst isFixed] } {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc free_site { row x width } {
+    global fixed_boxes
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set steps [list 0]
+    for { set step 1 } { $step <= 60 } { incr step } {
+        lappend steps $step [expr { -$step }]
+    }
+    foreach step $steps {
+        set left [expr { [$box xMin] + (($x - [$box xMin]) / $site_width + $step) * $site_width }]
+        if { $left < [$box xMin] || $left + $width > [$box xMax] } {
+            continue
+        }
+        set clear 1
+        foreach other $fixed_boxes {
+            lassign $other x0 y0 x1 y1
+            if { $x0 < $left + $width && $x1 > $left && $y0 < [$box yMax] && $y1 > [$box yMin] } {
+                set clear 0
+                break
+            }
+        }
+        if { $clear } {
+            lappend fixed_boxes [list $left [$box yMin] [expr { $left + $width }] [$box yMax]]
+            return $left
+        }
+    }
+    return ""
+}
+
+foreach entry $::env(TREE_DOMAINS) {
+    set fields [split $entry :]
+    set port [$block findBTerm [lindex $fields 1]]
+    set port_box [$port getBBox]
+    set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+    set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+    set ranked [list]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set off_x [expr { max(0, [$box xMin] - $port_x, $port_x - [$box xMax]) }]
+        lappend ranked [list [expr { abs(([$box yMin] + [$box yMax]) / 2 - $port_y) + $off_x }] $row]
+    }
+    set rows [list]
+    foreach pair [lsort -integer -index 0 $ranked] {
+        lappend rows [lindex $pair 1]
+    }
+    set cells [list]
+    foreach prefix [concat [lindex $fields 0] [lrange $fields 2 end]] {
+        foreach inst [$block getInsts] {
+            if { [string match "$prefix.*" [$inst getName]] } {
+                lappend cells $inst
+            }
+        }
+    }
+    foreach inst $cells {
+        set placed 0
+        foreach row $rows {
+            set width [[$inst getMaster] getWidth]
+            set x [expr { min(max($port_x, [[$row getBBox] xMin]), [[$row getBBox] xMax] - $width) }]
+            set left [free_site $row $x $width]
+            if { $left != "" } {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [[$row getBBox] yMin]
+                $inst setPlacementStatus FIRM
+                set placed 1
+                break
+            }
+        }
+        if { !$placed } {
+            flow_error "no free site for [$inst getName] beside port [$port getName]"
+        }
+    }
+    puts "clock cells at port [$port getName]: [llength $cells]"
+}
+
+# ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven \

@@ -11,20 +11,24 @@ export FAST_LIBS            := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt
 #  Clock tree and repair
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the tree is routed, in place of the
-# platform's average clock layer. Register and tree clocks share FLOP_VT.
+# platform's average clock layer. Each domain's test mux stands at its
+# clock port; an H-tree carries the clock from a root buffer beside it to
+# taps over the leaf drivers, which are buffers or clock gates.
 export CLOCK_WIRE_LAYER     ?= M5
-export CTS_BUFFERS          ?= BUFx4_ASAP7_75t_$(FLOP_VT) BUFx8_ASAP7_75t_$(FLOP_VT) BUFx12_ASAP7_75t_$(FLOP_VT)
-export CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_$(FLOP_VT)
-export CTS_CLUSTER_SIZE     ?= 12
-export CTS_CLUSTER_DIAMETER ?= 20
-export CTS_MACRO_TAP_REACH  ?= 40
-export CTS_PORT_TAP_PS      ?= 15
-export CTS_PORT_TAP_REACH   ?= 30
-export CTS_BALANCE_LEVELS   ?= 0
-export CTS_GATE_BALANCE_PS  ?= 10
-export CTS_GATE_STEP_PS     ?= 20
-export CTS_GATE_ROUNDS      ?= 6
-export CTS_GATE_BUFFER      ?= BUFx2_ASAP7_75t_$(FLOP_VT)
+export TREE_LEAF_SINKS      ?= 16
+export TREE_LEAF_SPAN       ?= 20
+export TREE_FANOUT          ?= 8
+export TREE_LEAF_CELL       ?= BUFx10_ASAP7_75t_SL
+export TREE_GATE_CELL       ?= ICGx4_ASAP7_75t_SL
+export TREE_TAP_CELL        ?= BUFx16f_ASAP7_75t_SL
+export TREE_HTREE_CELL      ?= BUFx24_ASAP7_75t_SL
+export TREE_ROOT_CELL       ?= BUFx24_ASAP7_75t_SL
+export TREE_BUFFER_LADDER   ?= $(foreach c,BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f,$(c)_ASAP7_75t_SL)
+export TREE_GATE_LADDER     ?= $(foreach c,ICGx5 ICGx4 ICGx3 ICGx2,$(c)_ASAP7_75t_SL)
+export TREE_BALANCE_PS      ?= 6
+export TREE_BALANCE_ROUNDS  ?= 0
+export TREE_BALANCE_SLEW_PS ?= 55
+export CLOCK_NDR_LAYERS     ?= M5 M6 M7
 export CTS_REPAIR_TNS       ?= 100
 export HOLD_MARGIN_PS       ?= 5
 export HOLD_MAX_BUFFER_PCT  ?= 20
@@ -39,10 +43,18 @@ export PORT_SKEW_CHECK_PS   ?= 40
 # ----------------------------------------------------------------------------
 export GROUTE_ADJUSTMENT    ?= 0.25
 export GROUTE_ITERATIONS    ?= 50
+export GROUTE_HOLD_MARGIN_PS ?= 10
+export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
 export ECO_REPAIR           ?= 0
+export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE) $(MAIN_MODE)
 export ECO_SETUP_MARGIN_PS  ?= 0
+export ECO_HOLD_MARGIN_PS   ?= 12
+export ECO_SLEW_MARGIN_PCT  ?= 10
+export ECO_PAD_SITES        ?= 1
+export ECO_ROUTE_ATTEMPTS   ?= 0
+export ECO_TYPICAL_LIBS     := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
 export VT_SWAP_ROUNDS       ?= 4
 export VT_SWAP_MAX_PCT      ?= 30
 
@@ -54,29 +66,38 @@ export CELL_GDS             := $(foreach v,$(ALL_VTS),$(PLATFORM_DIR)/gds/asap7s
 export KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_EMPTY_CELLS      ?= fakeram.* fakeregfile.*
 
-CTS_ENV   := CTS_BUFFERS CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_MACRO_TAP_REACH \
-             CTS_PORT_TAP_PS CTS_PORT_TAP_REACH CTS_BALANCE_LEVELS CTS_GATE_BALANCE_PS \
-             CTS_GATE_STEP_PS CTS_GATE_ROUNDS CTS_GATE_BUFFER \
-             CTS_REPAIR_TNS CTS_ROOT_BUFFER
+TREE_ENV  := TREE_DOMAINS TREE_LEAF_SINKS TREE_LEAF_SPAN TREE_FANOUT TREE_LEAF_CELL \
+             TREE_GATE_CELL TREE_TAP_CELL TREE_HTREE_CELL TREE_ROOT_CELL
+CTS_ENV   := TREE_BUFFER_LADDER TREE_GATE_LADDER TREE_BALANCE_PS TREE_BALANCE_ROUNDS \
+             TREE_BALANCE_SLEW_PS CLOCK_NDR_LAYERS \
+             CTS_REPAIR_TNS SLEW_MARGIN_PCT
 ROUTE_TCL := flow/load.tcl flow/timing.tcl flow/checks.tcl flow/corners.tcl
 ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DIR)/*.tcl)
 ROUTE_ENV := MAIN_MODE PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS REPAIR_TEST_PORTS \
              FREE_SCAN_ENABLE_MODES SHIFT_CLOCK CLOCK_WIRE_LAYER HOLD_MARGIN_PS \
              HOLD_MAX_BUFFER_PCT HOLD_MODE SCAN_BALANCE_PS SCAN_BALANCE_STEP_PS SCAN_BALANCE_BUFFER
-ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_MODE ECO_SETUP ECO_INPUT ECO_OUTPUT ECO_SETUP_MARGIN_PS \
-             CTS_REPAIR_TNS DROUTE_END_ITERATION GROUTE_ADJUSTMENT GROUTE_ITERATIONS
+ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+             ECO_SLEW_MARGIN_PCT ECO_PAD_SITES ECO_ROUTE_ATTEMPTS ECO_TYPICAL_LIBS \
+             VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
+             DROUTE_END_ITERATION
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: cts groute route eco finish gds views route-image
+.PHONY: tree cts groute route eco finish gds route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
 # ----------------------------------------------------------------------------
-cts: detail_place
-	@$(STAMP) cts --dir $(FLOW_DIR) --after detail_place \
-	  --inputs flow/cts.tcl flow/hold_repair.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+tree: detail_place
+	@$(STAMP) tree --dir $(FLOW_DIR) --after detail_place \
+	  --inputs flow/clock_tree.py --env $(TREE_ENV) \
+	  --outputs $(FLOW_DIR)/5_0_tree.odb \
+	  -- $(OPENROAD) -python flow/clock_tree.py
+
+cts: tree
+	@$(STAMP) cts --dir $(FLOW_DIR) --after tree \
+	  --inputs flow/cts.tcl flow/clock_balance.tcl flow/hold_repair.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ROUTE_ENV) $(CTS_ENV) \
 	  --outputs $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/reports/cts_tree.rpt \
 	  -- sh -c '$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/hold_repair.tcl'
@@ -87,7 +108,8 @@ cts: detail_place
 groute: cts
 	@$(STAMP) groute --dir $(FLOW_DIR) --after cts \
 	  --inputs flow/route.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env $(ROUTE_ENV) GROUTE_ADJUSTMENT GROUTE_ITERATIONS ANTENNA_DIODE \
+	  --env $(ROUTE_ENV) GROUTE_ADJUSTMENT GROUTE_ITERATIONS GROUTE_HOLD_MARGIN_PS SLEW_MARGIN_PCT \
+	        ANTENNA_DIODE \
 	  --outputs $(FLOW_DIR)/6_1_groute.odb $(FLOW_DIR)/reports/groute.rpt \
 	  -- env ROUTE_STEP=global $(OPENROAD) flow/route.tcl
 
@@ -101,13 +123,26 @@ route: groute
 # ----------------------------------------------------------------------------
 #  Repair on the routed layout
 # ----------------------------------------------------------------------------
+# One session a pass of ECO_PASSES, each with its mode's constraints; setup
+# and slew are repaired in the main mode only. With the repair off, one pass
+# copies the routed layout.
 eco: route
-	@ECO_MODE=$(MAIN_MODE) ECO_SETUP=1 ECO_INPUT=6_2_route ECO_OUTPUT=6_3_eco \
-	  $(STAMP) eco --dir $(FLOW_DIR) --after route \
-	  --inputs flow/eco.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
+	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
-	  -- $(OPENROAD) flow/eco.tcl
+	  -- sh -c 'passes="$(if $(filter 1,$(ECO_REPAIR)),$(ECO_PASSES),$(MAIN_MODE))"; \
+	            input=6_2_route; pass=0; \
+	            for mode in $$passes; do \
+	              pass=$$((pass + 1)); output=6_3_eco_$$pass; \
+	              setup=0; [ "$$mode" = "$(MAIN_MODE)" ] && setup=1; \
+	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	                $(OPENROAD) flow/eco.tcl || exit 1; \
+	              input=$$output; \
+	            done; \
+	            mv $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_3_eco.odb && \
+	            mv $(FLOW_DIR)/$$input.spef $(FLOW_DIR)/6_3_eco.spef && \
+	            rm -f $(FLOW_DIR)/6_3_eco_[0-9]*.odb $(FLOW_DIR)/6_3_eco_[0-9]*.spef'
 
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
@@ -127,36 +162,6 @@ gds: finish
 	  --outputs $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/route.png \
 	  -- klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
 	     -rd gds=$(FLOW_DIR)/6_final.gds -rd image=$(FLOW_DIR)/reports/route.png
-
-# ----------------------------------------------------------------------------
-#  Hand-off views
-# ----------------------------------------------------------------------------
-# GDS, netlist and SPEF are the finish and gds stages' own. The Liberty
-# views are written from the main mode, one corner a session.
-VIEW_LIBS_slow    = $(SLOW_LIBS)
-VIEW_LIBS_typical = $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
-VIEW_LIBS_fast    = $(FAST_LIBS)
-VIEW_TARGETS      = views-lef $(foreach mode,$(MODES),views-sdc-$(mode)) \
-                    $(foreach corner,slow typical fast,views-lib-$(corner))
-
-views: gds $(VIEW_TARGETS)
-	@ls -l $(FLOW_DIR)/views $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
-
-views-lef: finish
-	@VIEW_KIND=lef $(STAMP) views_lef --dir $(FLOW_DIR) --after finish \
-	  --inputs flow/views.tcl --env VIEW_KIND \
-	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP).lef -- $(OPENROAD) flow/views.tcl
-
-views-sdc-%: finish
-	@VIEW_KIND=sdc VIEW_MODE=$* $(STAMP) views_sdc_$* --dir $(FLOW_DIR) --after finish \
-	  --inputs flow/views.tcl $(ROUTE_SDC) --env VIEW_KIND VIEW_MODE \
-	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$*.sdc -- $(OPENROAD) flow/views.tcl
-
-views-lib-%: finish
-	@VIEW_KIND=timing VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	  $(STAMP) views_lib_$* --dir $(FLOW_DIR) --after finish \
-	  --inputs flow/views.tcl $(ROUTE_SDC) --env VIEW_KIND VIEW_CORNER VIEW_LIBS MAIN_MODE \
-	  --outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$*.lib -- $(OPENROAD) flow/views.tcl
 
 # ----------------------------------------------------------------------------
 #  Stage reports

@@ -53,13 +53,16 @@ if { $::env(ROUTE_STEP) == "global" } {
     # ------------------------------------------------------------------------
     #  Repair on routed parasitics
     # ------------------------------------------------------------------------
-    # Hold repair on routed parasitics ran for over ten minutes without
-    # ending, so hold is repaired on placement parasitics, inside the
-    # incremental session so that the router learns of its buffers.
-    repair_timing -setup -skip_pin_swap -repair_tns $::env(CTS_REPAIR_TNS)
+    # Slew is repaired with a margin, because extraction reads longer
+    # transitions than the global routes. Hold is repaired with a margin
+    # taken from the shift between global-route and extracted hold slack.
     global_route -start_incremental
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+    set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    set_case_analysis 0 $test_ports
+    repair_timing -setup -skip_pin_swap -repair_tns $::env(CTS_REPAIR_TNS)
+    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS) \
         -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
     detailed_placement
     global_route -end_incremental \

@@ -57,6 +57,7 @@ export SLVT_MAX_PCT      ?= 32
 # Sizes in um. The outline follows from the netlist: the core holds the
 # cells (scan flops counted) and the macros at FP_UTILIZATION.
 export FP_UTILIZATION        ?= 0.53
+export FP_CORE_SIZE          ?= 159.678 323.730
 export FP_ASPECT             ?= 2.0
 export FP_MARGIN             ?= 2.16
 export FP_CORRIDOR           ?= 24
@@ -88,6 +89,7 @@ export PLACE_DENSITY        ?= 0.60
 export PLACE_PAD            ?= 0
 export PLACE_REPAIR_TIMING  ?= 1
 export SCAN_BAND            ?= 5.0
+export TREE_DOMAINS         ?= u_core_test_mux:clk_core u_bus_test_mux:hclk u_pixel_test_mux:pix_hi:u_pixel_mux
 
 # Signals stay on M1 to M7; the pins' layers and M8 and M9 carry supply only.
 export SIGNAL_LAYERS        ?= M2-M7

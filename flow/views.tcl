@@ -5,6 +5,7 @@
 set flow_scripts [file dirname [info script]]
 source [file join $flow_scripts load.tcl]
 source [file join $flow_scripts timing.tcl]
+source [file join $flow_scripts corners.tcl]
 
 set views [flow_path views]
 file mkdir $views
@@ -17,13 +18,34 @@ switch $::env(VIEW_KIND) {
         read_db [flow_path 6_final.odb]
         write_abstract_lef -bloat_occupied_layers [file join $views $top.lef]
     }
+    netlist {
+        read_db [flow_path 6_final.odb]
+
+        # Fill, decap and tap masters
+        set physical [list]
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if { [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        if { [llength $physical] == 0 } {
+            flow_error "no fill, decap or tap masters in the libraries"
+        }
+
+        write_verilog -remove_cells $physical [file join $views $top.v]
+        write_verilog -include_pwr_gnd [file join $views ${top}_physical.v]
+    }
     sdc {
         foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
             read_liberty $lib
         }
         read_db [flow_path 6_final.odb]
-        set ::clock_tree_built 1
-        read_mode_sdc $::env(VIEW_MODE)
+
+        # The flow's own reading, in which shift frees scan_en: with it held
+        # at 1, OpenSTA leaves every register behind a clock gate untimed.
+        read_built_sdc $::env(VIEW_MODE)
         write_sdc -no_timestamp [file join $views ${top}_$::env(VIEW_MODE).sdc]
     }
     timing {
@@ -31,12 +53,18 @@ switch $::env(VIEW_KIND) {
             read_liberty $lib
         }
         read_db [flow_path 6_final.odb]
-        set ::clock_tree_built 1
-        read_sdc [file join $::env(SDC_DIR) $::env(MAIN_MODE).sdc]
-        source $::env(PLATFORM_DIR)/setRC.tcl
 
-        # The ports' driving cells would otherwise count into every arc.
-        set_drive 0 [all_inputs]
+        # The constraints are read without their port driving cells, whose
+        # delay at the clock ports would count into every arc. A later
+        # set_drive 0 does not replace a driving cell in OpenSTA.
+        set ::clock_tree_built 1
+        rename set_driving_cell sdc_set_driving_cell
+        proc set_driving_cell { args } {}
+        read_sdc [file join $::env(SDC_DIR) $::env(MAIN_MODE).sdc]
+        rename set_driving_cell {}
+        rename sdc_set_driving_cell set_driving_cell
+
+        source $::env(PLATFORM_DIR)/setRC.tcl
         read_spef [flow_path 6_final.spef]
         write_timing_model -library_name ${top}_$::env(VIEW_CORNER) -cell_name $top \
             [file join $views ${top}_$::env(VIEW_CORNER).lib]

@@ -1,0 +1,100 @@
+# ============================================================================
+#  open_timing.tcl   Netlist, SPEF and every mode's SDC in OpenSTA
+# ============================================================================
+
+# Run as: sta -exit open_timing.tcl, with VIEWS, DESIGN_TOP, CORNER, LIBS,
+# MODES and WORK set.
+
+set views $::env(VIEWS)
+set top   $::env(DESIGN_TOP)
+set work  $::env(WORK)
+set libs  $::env(LIBS)
+
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog [file join $views $top.v]
+link_design -no_black_boxes $top
+
+foreach mode $::env(MODES) {
+    read_sdc -mode $mode [file join $views ${top}_$mode.sdc]
+}
+read_spef -name extracted [file join $views $top.spef]
+foreach mode $::env(MODES) {
+    define_scene $mode -mode $mode -liberty $libs -spef extracted
+}
+
+proc read_report { path } {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+#  Annotation
+# ----------------------------------------------------------------------------
+# A driver whose net has no load has no wire to extract, so only loaded
+# nets count as unannotated.
+set annotation [file join $work annotation_$::env(CORNER).rpt]
+report_parasitic_annotation -report_unannotated > $annotation
+set text [read_report $annotation]
+if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
+    error "no annotation summary in $annotation"
+}
+set loaded [list]
+set dangling 0
+foreach line [split $text \n] {
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+        continue
+    }
+    if { [string first / $name] >= 0 } {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    set loads 0
+    if { $net ni {"" NULL} } {
+        set loads [expr { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] }]
+    }
+    if { $loads > 0 } {
+        lappend loaded $name
+    } else {
+        incr dangling
+    }
+}
+if { $dangling + [llength $loaded] != $unannotated + $partial } {
+    error "read [expr { $dangling + [llength $loaded] }] drivers of the\
+           [expr { $unannotated + $partial }] that the annotation report counts"
+}
+if { [llength $loaded] > 0 || $partial > 0 } {
+    puts "unannotated loaded nets: [lrange $loaded 0 19]"
+    error "[llength $loaded] loaded nets unannotated, $partial partially annotated"
+}
+
+# ----------------------------------------------------------------------------
+#  Slack of each mode
+# ----------------------------------------------------------------------------
+proc worst_slack { mode side path } {
+    report_checks -scenes $mode -path_delay $side -format summary -group_path_count 1 > $path
+    set worst ""
+    foreach line [split [read_report $path] \n] {
+        if { [regexp {\s(-?[\d.]+)\s*$} $line -> slack] } {
+            if { $worst == "" || $slack < $worst } {
+                set worst $slack
+            }
+        }
+    }
+    if { $worst == "" } {
+        error "no $side paths in mode $mode"
+    }
+    return $worst
+}
+
+foreach mode $::env(MODES) {
+    set setup [worst_slack $mode max [file join $work setup_${mode}_$::env(CORNER).rpt]]
+    set hold  [worst_slack $mode min [file join $work hold_${mode}_$::env(CORNER).rpt]]
+    puts [format "RESULT %s %d %d %.1f %.1f" $mode $unannotated $dangling $setup $hold]
+}
