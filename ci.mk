@@ -5,7 +5,9 @@
 SIGNOFF_CONFIG := signoff/ink_compositor.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci test-model bench unit function early scan-shift signoff signoff-run scan-shift-routed
+.PHONY: ci test-model bench unit function early scan-shift signoff signoff-run scan-shift-routed \
+        mux-layout \
+        ci-check-floorplan ci-scan-shift ci-early
 
 # ----------------------------------------------------------------------------
 #  Function
@@ -53,23 +55,56 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef: finish ;
 scan-shift-routed: finish
 	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.odb
 
+mux-layout: finish
+	bash tests/clock_mux_layout/run.sh $(FLOW_DIR)
+
 signoff:
 	@python3 tests/ci_steps.py \
 	  "sign-off=$(MAKE) signoff-run" \
 	  "layout targets=$(MAKE) layout-checks" \
 	  "scan shift on the routed layout=$(MAKE) scan-shift-routed" \
 	  "four-state reset=bash tests/four_state/run.sh" \
-	  "clock mux switching=bash tests/clock_mux/run.sh"
+	  "clock mux switching=bash tests/clock_mux/run.sh" \
+	  "clock mux switching on the layout=$(MAKE) mux-layout"
 
 # ----------------------------------------------------------------------------
 #  Landing checks
 # ----------------------------------------------------------------------------
+# The steps share 15 cores. Each step holds the cores of its --threads while
+# it runs, the runner ties its processes to them, and the thread counts in
+# its command match. The unit benches' scripts still build with -j 8, which
+# then shares their 4 cores.
+#
+#   cores   steps
+#   8       flow through placement
+#   3       sign-off function
+#   1, 4    model tests, then unit benches
+#   15      the checks of the placed database, once placement has passed
+#
+# A step added at the end of the list starts as soon as enough cores are
+# free, which is when the sign-off function or the unit benches are done.
+CI_DIR   := build/ci
+CI_CORES := 15
+PLACED   := $(FLOW_DIR)/4_place.odb
+
+# These read the placed database and have no prerequisite, so that the
+# steps running side by side never restart a flow stage.
+ci-check-floorplan:
+	$(OPENROAD) -python flow/check_floorplan.py $(PLACED)
+
+ci-scan-shift:
+	bash tests/scan_shift/run.sh $(PLACED)
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
 ci:
-	@python3 tests/ci_steps.py \
-	  "model tests=$(MAKE) test-model" \
-	  "unit benches=$(MAKE) unit" \
-	  "sign-off function=$(MAKE) function" \
-	  "flow through placement=$(MAKE) place" \
-	  "floorplan and scan check=$(MAKE) check-floorplan" \
-	  "scan shift=$(MAKE) scan-shift" \
-	  "sign-off early=$(MAKE) early"
+	@python3 tests/ci_steps.py --cores $(CI_CORES) --logs $(CI_DIR) \
+	  --threads 8 "flow through placement=$(MAKE) detail_place THREADS=8" \
+	  --threads 3 "sign-off function=$(MAKE) function THREADS=3" \
+	  --threads 1 "model tests=$(MAKE) test-model" \
+	  --threads 4 "unit benches=$(MAKE) unit" \
+	  --threads 6 --after "flow through placement" "sign-off early=$(MAKE) ci-early THREADS=6" \
+	  --threads 7 --after "flow through placement" "scan shift=$(MAKE) ci-scan-shift" \
+	  --threads 1 --after "flow through placement" "floorplan and scan check=$(MAKE) ci-check-floorplan THREADS=1" \
+	  --threads 1 --after "flow through placement" "placement timing=$(MAKE) place THREADS=1"
