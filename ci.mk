@@ -107,4 +107,5 @@ ci:
 	  --threads 6 --after "flow through placement" "sign-off early=$(MAKE) ci-early THREADS=6" \
 	  --threads 7 --after "flow through placement" "scan shift=$(MAKE) ci-scan-shift" \
 	  --threads 1 --after "flow through placement" "floorplan and scan check=$(MAKE) ci-check-floorplan THREADS=1" \
-	  --threads 1 --after "flow through placement" "placement timing=$(MAKE) place THREADS=1"
+	  --threads 1 --after "flow through placement" "placement timing=$(MAKE) place THREADS=1" \
+	  --threads 2 "fetch-against-retire proof=bash tests/formal/run.sh"

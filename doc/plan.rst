@@ -421,6 +421,13 @@ lookup miss, and enters the read-modify-write pipeline at least 24 cycles
 after the map write. A change to the fetcher's read-ahead or to that path
 must keep this order.
 
+Both bounds are proven by the formal check ``fetch_retire``
+(tests/formal/run.sh), by induction over the walker, the raster array, the
+tile manager, the read-modify-write unit and the line fetcher. The proof
+also holds with a fetch bound of 13 cycles, and traces from reset reach 13
+and 24 cycles, so the check fails with a fetch bound of 12 or a span bound
+of 25.
+
 7.7 Sweep
 ---------
 
