@@ -97,6 +97,20 @@ if { $::env(ROUTE_STEP) == "global" } {
     # ------------------------------------------------------------------------
     #  Detailed routing
     # ------------------------------------------------------------------------
+    # M2 to M5 take rectangles only, and a trunk wire of double width there
+    # can only be drawn with notches (102 RectOnly markers on M5 in run 008),
+    # so the trunk rule keeps its double width on the other layers alone.
+    set block [ord::get_db_block]
+    foreach rule [$block getNonDefaultRules] {
+        foreach name {M2 M3 M4 M5} {
+            set layer [[ord::get_db_tech] findLayer $name]
+            set layer_rule [$rule getLayerRule $layer]
+            if { $layer_rule != "NULL" } {
+                $layer_rule setWidth [$layer getWidth]
+            }
+        }
+    }
+
     detailed_route \
         -droute_end_iter $::env(DROUTE_END_ITERATION) \
         -output_drc [flow_path reports/route_drc.rpt] \
