@@ -116,4 +116,4 @@ eco_read_spef [flow_path $::env(ECO_OUTPUT).spef]
 set after [eco_figures "$mode after routing"]
 puts [format "eco %s: %d cells added, SLVT %.1f%%, %.1f minutes" $mode \
           [expr { [llength [$block getInsts]] - [dict size $placed] }] \
-          [eco_slvt_share] [expr { ([clock seconds] - $start) / 60.0 }]]
+          [slvt_share] [expr { ([clock seconds] - $start) / 60.0 }]]

@@ -74,10 +74,6 @@ proc eco_clean { figures with_setup } {
     return 1
 }
 
-proc eco_slvt_share { } {
-    return [slvt_share]
-}
-
 # ----------------------------------------------------------------------------
 #  Placement and connections before repair
 # ----------------------------------------------------------------------------
