@@ -140,7 +140,10 @@ Offset    Name           Access  Reset   Fields
 
 irq is high while POOL_EXHAUSTED and IRQ_EN are both set. CORE_OK and
 PIXEL_OK show that the core and pixel domains are out of reset.
-STORE_ONLINE shows that the core has finished its sweep.
+STORE_ONLINE shows that the core has finished its sweep. CMD_BUSY shows
+that a retire or dirty-bitmap read is outstanding. PALETTE_BUSY shows that a
+palette is on its way to the pixel domain, after a commit or around a pixel
+reset (section 5.4).
 
 5.3 Wait states and errors
 --------------------------
@@ -167,6 +170,49 @@ A retire write completes as soon as the command is sent, and CMD_BUSY shows
 that it is still outstanding. With the core or pixel domain in reset the
 margin or palette is kept on the bus side and sent when that domain leaves
 reset, and the write does not wait.
+
+5.4 Status around a pixel reset
+-------------------------------
+
+PIXEL_OK and PALETTE_BUSY follow a pixel reset with fixed delays, counted in
+rising edges of hclk and of the selected pixel clock. The reset takes effect
+at the second pixel clock edge that samples pix_rst_n low, and its release
+at the second edge that samples it high. The palette crossing holds a
+request that changes state with every palette it sends to the pixel domain,
+which is every commit made while PIXEL_OK reads 1 and the palette sent again
+each time the pixel domain or the bus side leaves reset. A pixel or bus
+reset returns the request to its first state. A pixel reset clears the
+request on the bus side and its acknowledge on the pixel side at different
+times, and PALETTE_BUSY reads 1 while the two differ.
+
+The values read with no commit written are listed below. A bus cycle is
+named by the hclk edge that starts it, and a STATUS read returns the values
+of the cycle of its address phase.
+
+========  ============  ===================================================
+PIXEL_OK  PALETTE_BUSY  Bus cycles
+========  ============  ===================================================
+1         0             before the 2nd hclk edge after the reset takes
+                        effect
+0         0             from the 2nd hclk edge after the reset takes effect
+0         1             from the 3rd hclk edge after the reset takes effect
+                        to the 2nd hclk edge after the 2nd pixel clock edge
+                        that follows it, with the request in its second
+                        state
+1         0             from the 2nd hclk edge after the release takes
+                        effect
+1         1             from the 3rd hclk edge after the release takes
+                        effect to the 3rd hclk edge after the 3rd pixel
+                        clock edge that follows it
+========  ============  ===================================================
+
+Every other cycle of the reset reads 0 for both bits, and PALETTE_BUSY
+returns to 0 after the palette sent again. The interval at the entry is
+empty when its end comes no later than its start, so at 120 Hz it lasts 0
+or 1 bus cycles and at 60 Hz 1 or 2, by the phase of the clocks. Where an
+edge of one clock falls on an edge of the other, the order in which the
+synchronizers see them is not defined. A commit written during the reset
+does not wait (section 5.3) and is carried by the palette sent again.
 
 6. Ordering where requests meet
 ===============================

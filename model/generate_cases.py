@@ -17,6 +17,7 @@ from ink_model.line_fetch import window
 from ink_model.queue import burst_order
 from ink_model.raster import draw, tile_colors
 from ink_model.rmw import count_pairs, count_stalls, span_stream
+from ink_model.status import periodic_edges, pixel_reset_status
 from ink_model.tile_store import SLOTS, TileStore
 
 WINDOW_WIDTH = 256
@@ -325,6 +326,40 @@ def blend_vectors():
 
 
 # ----------------------------------------------------------------------------
+#  STATUS vectors around a pixel reset
+# ----------------------------------------------------------------------------
+
+STATUS_BUS_EDGES = 64
+STATUS_PIXEL_EDGES = 128
+
+
+def status_vectors():
+    """Clock phases, reset times and the request state, with their STATUS bits.
+
+    The bench rounds its delays to 1 ps, so the pixel periods are those it
+    runs: 2,834 ps at 120 Hz and 5,668 ps at 60 Hz."""
+    rng = random.Random(0x57A)
+    vectors = []
+    for pixel_period in (2834, 5668):
+        for odd in (1, 0):
+            while sum(1 for vector in vectors
+                      if vector[3] == pixel_period and vector[6] == odd) < 6:
+                bus_first = rng.randrange(500, 4500)
+                pixel_first = rng.randrange(200, 200 + pixel_period)
+                fall = rng.randrange(30000, 50000)
+                rise = fall + rng.randrange(32000, 60000)
+                bus = periodic_edges(bus_first, 4000, bus_first + 4000 * STATUS_BUS_EDGES)
+                pixel = periodic_edges(pixel_first, pixel_period,
+                                       pixel_first + pixel_period * STATUS_PIXEL_EDGES)
+                status = pixel_reset_status(bus, pixel, fall, rise, odd)
+                if status.ambiguous:
+                    continue
+                vectors.append((bus_first, 4000, pixel_first, pixel_period, fall, rise, odd,
+                                status))
+    return vectors
+
+
+# ----------------------------------------------------------------------------
 #  Files
 # ----------------------------------------------------------------------------
 
@@ -368,6 +403,30 @@ def write_blend(directory, vectors):
         f"{len(vectors)} blend vectors of one 30-bit pixel. Line i of base.hex, "
         "palette.hex and coverage.hex gives the inputs and line i of out.hex the "
         "blended pixel. count.hex holds the number of vectors.",
+    ]
+    (directory / "README").write_text(readme(notes))
+
+
+def mask(bits):
+    return sum(bit << index for index, bit in enumerate(bits))
+
+
+def write_status(directory, vectors):
+    directory.mkdir(parents=True, exist_ok=True)
+    write_file(directory / "count.hex", [f"{len(vectors):x}"])
+    write_file(directory / "params.hex",
+               [" ".join(f"{field:08x}" for field in vector[:7] + (0,)) for vector in vectors])
+    write_file(directory / "ok.hex", [f"{mask(vector[7].pixel_ok):016x}" for vector in vectors])
+    write_file(directory / "busy.hex",
+               [f"{mask(vector[7].palette_busy):016x}" for vector in vectors])
+    notes = [
+        f"{len(vectors)} vectors of STATUS around one pixel reset with no commit written. "
+        "Line i of params.hex holds, in ps, the first rising edge of hclk and its period, "
+        "the first rising edge of the pixel clock and its period, the fall and the rise of "
+        "pix_rst_n, then 1 when the palette crossing has sent an odd number of palettes, "
+        f"and a zero. The clocks run for {STATUS_BUS_EDGES} and {STATUS_PIXEL_EDGES} "
+        "periods. Bit s of line i of ok.hex and busy.hex is PIXEL_OK and PALETTE_BUSY as "
+        "read in the bus cycle after hclk edge s. count.hex holds the number of vectors.",
     ]
     (directory / "README").write_text(readme(notes))
 
@@ -440,6 +499,7 @@ def main():
             report_bank_use(name, segments)
 
     write_blend(arguments.output / "blend", blend_vectors())
+    write_status(arguments.output / "status", status_vectors())
 
 
 if __name__ == "__main__":

@@ -1697,6 +1697,245 @@ module ink_compositor_tb;
   endtask
 
   // ==========================================================================
+  //  STATUS around a pixel reset
+  // ==========================================================================
+  // Rising edges of hclk and of the selected pixel clock, and the hclk edge
+  // that ends the address phase of each STATUS read, while a capture runs.
+  localparam real COINCIDENT_NS = 0.02;
+
+  bit  edge_log = 1'b0;
+  real bus_edge   [$];
+  real pixel_edge [$];
+  int  status_at  [$];
+
+  always @(posedge hclk) begin
+    if (edge_log) begin
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1 && !ahb_hwrite &&
+          ahb_haddr == A_STATUS)
+        status_at.push_back(bus_edge.size());
+      bus_edge.push_back($realtime);
+    end
+  end
+
+  always @(posedge pix_hi) if (edge_log && !pix_sel_lo) pixel_edge.push_back($realtime);
+  always @(posedge pix_lo) if (edge_log && pix_sel_lo) pixel_edge.push_back($realtime);
+
+  // index of the n-th edge after time t, or -1 past the list
+  function automatic int edge_after(ref real edges [$], input real t, input int n);
+    int i;
+    i = 0;
+    while (i < edges.size() && edges[i] <= t) i++;
+    i = i + n - 1;
+    return (i < edges.size()) ? i : -1;
+  endfunction
+
+  function automatic bit edge_near(ref real edges [$], input real t);
+    foreach (edges[i]) if (edges[i] - t < COINCIDENT_NS && t - edges[i] < COINCIDENT_NS) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Expected PIXEL_OK and PALETTE_BUSY (bits 5 and 3) for the state set up
+  // at each bus edge, after the rule of the interface specification.
+  typedef struct {
+    bit  ok;
+    int  ok_low;
+    int  busy_from;
+    int  busy_to;
+    int  ok_high;
+    int  resend_done;
+  } reset_status_t;
+
+  function automatic reset_status_t reset_status(ref real bus [$], ref real pixel [$],
+                                                 input real fall, input real rise,
+                                                 input bit odd);
+    reset_status_t r;
+    int            entry;
+    int            cleared;
+    int            release_edge;
+    int            acknowledge;
+    r.ok          = 1'b0;
+    r.ok_low      = -1;
+    r.busy_from   = -1;
+    r.busy_to     = -1;
+    r.ok_high     = -1;
+    r.resend_done = -1;
+    entry        = edge_after(pixel, fall, 2);
+    release_edge = edge_after(pixel, rise, 2);
+    if (entry < 0 || release_edge < 0) return r;
+    cleared   = edge_after(pixel, pixel[entry], 2);
+    r.ok_low  = edge_after(bus, pixel[entry], 2);
+    r.ok_high = edge_after(bus, pixel[release_edge], 2);
+    if (cleared < 0 || r.ok_low < 0 || r.ok_high < 0 || r.ok_high + 1 >= bus.size()) return r;
+    r.busy_from = odd ? r.ok_low + 1 : 0;
+    r.busy_to   = odd ? edge_after(bus, pixel[cleared], 2) : 0;
+    acknowledge = edge_after(pixel, bus[r.ok_high + 1], 3);
+    if (r.busy_to < 0 || acknowledge < 0) return r;
+    r.resend_done = edge_after(bus, pixel[acknowledge], 3);
+    if (r.resend_done < 0) return r;
+    r.ok = !(edge_near(bus, pixel[entry]) || edge_near(bus, pixel[cleared]) ||
+             edge_near(bus, pixel[release_edge]) || edge_near(bus, pixel[acknowledge]) ||
+             edge_near(pixel, fall) || edge_near(pixel, rise) ||
+             edge_near(pixel, bus[r.ok_high + 1]));
+    return r;
+  endfunction
+
+  function automatic logic [1:0] status_bits(input reset_status_t r, input int state);
+    logic ok;
+    logic busy;
+    ok   = (state < r.ok_low) || (state >= r.ok_high);
+    busy = (state >= r.busy_from && state < r.busy_to) ||
+           (state >= r.ok_high + 1 && state < r.resend_done);
+    return {ok, busy};
+  endfunction
+
+  // the bench's rule against the model's vectors
+  task automatic check_status_vectors();
+    logic [31:0] params [256];
+    logic [63:0] ok_mask [32];
+    logic [63:0] busy_mask [32];
+    logic [31:0] count [1];
+    real         bus [$];
+    real         pixel [$];
+    reset_status_t r;
+    logic [1:0]  bits;
+    string       dir;
+    dir = "tests/cases/status/";
+    if (!file_exists({dir, "params.hex"}) || !file_exists({dir, "ok.hex"}) ||
+        !file_exists({dir, "busy.hex"}) || !file_exists({dir, "count.hex"})) begin
+      fail("status vector files missing");
+      return;
+    end
+    count[0] = '0;
+    $readmemh({dir, "count.hex"}, count);
+    $readmemh({dir, "params.hex"}, params);
+    $readmemh({dir, "ok.hex"}, ok_mask);
+    $readmemh({dir, "busy.hex"}, busy_mask);
+    if (count[0] == 0 || count[0] > 32) fail($sformatf("%0d status vectors", count[0]));
+    /*verilator unroll_disable*/
+    for (int v = 0; v < int'(count[0]) && v < 32; v++) begin
+      bus.delete();
+      pixel.delete();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 64; k++) bus.push_back(real'(params[8 * v] + k * params[8 * v + 1]) / 1000.0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 128; k++)
+        pixel.push_back(real'(params[8 * v + 2] + k * params[8 * v + 3]) / 1000.0);
+      r = reset_status(bus, pixel, real'(params[8 * v + 4]) / 1000.0,
+                       real'(params[8 * v + 5]) / 1000.0, params[8 * v + 6][0]);
+      own_checks++;
+      if (!r.ok) fail($sformatf("status vector %0d has no clear answer in the bench", v));
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 64; s++) begin
+        bits = status_bits(r, s);
+        if (bits[1] !== ok_mask[v][s] || bits[0] !== busy_mask[v][s]) begin
+          fail($sformatf("bench STATUS rule differs from vector %0d at bus edge %0d", v, s));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // STATUS read at every bus cycle across one pixel reset of len_ns, with no
+  // commit written. Returns the PALETTE_BUSY cycles expected at the entry,
+  // or -1 when an edge of one clock fell on the other and nothing was judged.
+  task automatic status_across_pixel_reset(input real len_ns, input bit known, input bit odd,
+                                           input string what, output int entry_busy);
+    localparam int READS = 44;
+    real           fall;
+    real           rise;
+    reset_status_t r;
+    logic [1:0]    want;
+    logic [31:0]   data;
+    int            state;
+    int            bad;
+    bus_edge.delete();
+    pixel_edge.delete();
+    status_at.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < READS; i++) set_op(i, 1'b0, A_STATUS, '0);
+    edge_log = 1'b1;
+    fork
+      ahb_run(READS);
+      begin
+        repeat (4) @(negedge hclk);
+        wait_pixel_edge();
+        #0.3;
+        pix_rst_n = 1'b0;
+        fall = $realtime;
+        #(len_ns);
+        pix_rst_n = 1'b1;
+        rise = $realtime;
+      end
+    join
+    repeat (2) @(negedge hclk);
+    edge_log = 1'b0;
+
+    entry_busy = -1;
+    checks++;
+    if (status_at.size() != READS) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads seen", what, status_at.size(), READS));
+      return;
+    end
+    r = reset_status(bus_edge, pixel_edge, fall, rise, odd);
+    if (!r.ok) begin
+      $display("%s: a pixel edge fell on an hclk edge, reset not judged", what);
+      return;
+    end
+    entry_busy = r.busy_to - r.busy_from;
+    bad = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < READS; i++) begin
+      state = status_at[i] - 1;
+      data  = ahb_res[i].rdata;
+      want  = status_bits(r, state);
+      checks++;
+      reg_checks++;
+      if (!ahb_res[i].done || ahb_res[i].err || ahb_res[i].waits != 0) begin
+        fail($sformatf("%s: STATUS read %0d not OKAY at once", what, i));
+        bad++;
+      end else if (data[5] !== want[1] || ((known || state >= r.ok_high) && data[3] !== want[0])) begin
+        if (bad < 4)
+          fail($sformatf("%s: STATUS read %0d, after hclk edge %0d of the reset, reads PIXEL_OK %b PALETTE_BUSY %b, expected %b %b",
+                         what, i, state - r.ok_low + 2, data[5], data[3], want[1], want[0]));
+        bad++;
+      end
+    end
+    $display("%s: %0d STATUS reads, PALETTE_BUSY expected for %0d cycles at the entry, %0d wrong",
+             what, READS, entry_busy, bad);
+  endtask
+
+  // A pixel reset sets the palette crossing to a known state, the next one is
+  // judged with an odd number of palettes sent (the one sent again), and one
+  // after a commit with an even number. At 120 Hz the entry interval is empty
+  // for about half the clock phases, so resets are repeated until one has it.
+  task automatic palette_busy_across_pixel_resets(input string what);
+    int entry_busy;
+    int odd_seen;
+    wait_status(ST_PALETTE | ST_PIXEL, ST_PIXEL, 2000.0, {what, ": no commit outstanding"});
+    status_across_pixel_reset(40.0, 1'b0, 1'b0, {what, ", first reset"}, entry_busy);
+    wait_status(ST_PALETTE | ST_PIXEL, ST_PIXEL, 2000.0, {what, ": palette sent again"});
+    odd_seen = 0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 8 && odd_seen == 0; attempt++) begin
+      status_across_pixel_reset(40.0 + 1.1 * attempt, 1'b1, 1'b1,
+                                $sformatf("%s, one palette sent", what), entry_busy);
+      wait_status(ST_PALETTE | ST_PIXEL, ST_PIXEL, 2000.0, {what, ": palette sent again"});
+      if (entry_busy > 0) odd_seen++;
+    end
+    check(odd_seen > 0, $sformatf("%s: no pixel reset met PALETTE_BUSY at its entry", what));
+    entry_busy = -1;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 3 && entry_busy < 0; attempt++) begin
+      reg_write(A_COMMIT, 32'h1);
+      wait_status(ST_PALETTE, 32'h0, 2000.0, {what, ": commit acknowledged"});
+      status_across_pixel_reset(40.0 + 1.1 * attempt, 1'b1, 1'b0,
+                                $sformatf("%s, two palettes sent", what), entry_busy);
+      wait_status(ST_PALETTE | ST_PIXEL, ST_PIXEL, 2000.0, {what, ": palette sent again"});
+    end
+    check(entry_busy == 0, $sformatf("%s: no pixel reset after a commit judged", what));
+  endtask
+
+  // ==========================================================================
   //  Common segment sets
   // ==========================================================================
   // Vertical stroke in tile column 20, far below every frame line. Its box
@@ -2490,6 +2729,7 @@ module ink_compositor_tb;
     axi_ready_pct = 80;
     far_segment   = seg_dot(62 * 32 + 16, 13 * 32 + 16, 480, 9);
     short_dot         = seg_dot(62 * 32 + 16, 13 * 32 + 16, 16, 9);
+    check_status_vectors();
 
     // marks in regions 0 and 1 and a margin probe in region 2
     probe = seg_vline(160, 16, 18, 16, 5);
@@ -2709,6 +2949,13 @@ module ink_compositor_tb;
     wait_frame_done(5);
     /*verilator unroll_disable*/
     for (int f = 0; f <= 5; f++) verify_frame(f, $sformatf("resets, frame %0d", f));
+
+    // STATUS across pixel resets, in func120 and then in func60
+    palette_busy_across_pixel_resets("resets, func120");
+    pix_sel_lo = 1'b1;
+    mon_hold   = 48;
+    repeat (8) wait_pixel_edge();
+    palette_busy_across_pixel_resets("resets, func60");
     require(line_checks, 6 * WIN_H * 2, "line pieces");
     require(beat_checks, 1000, "pass-through beats");
   endtask

@@ -4,11 +4,15 @@
 # ============================================================================
 # Usage: tb/run.sh [test ...]   (every test when none is named)
 # PERIOD_NS sets the core clock period, as sign-off appends it to every run.
+# BENCH_DIR, RTL_DIR and BENCH_JOBS move the output, take the RTL from
+# another folder (a broken copy, say) and pin the build's thread count.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_DIR:-build/bench}
+rtl_dir=${RTL_DIR:-rtl}
+jobs=${BENCH_JOBS:-$(nproc)}
 period=${PERIOD_NS:-0.8888}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
@@ -31,13 +35,13 @@ kit=(
   "$cells/asap7sc7p5t_OA_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 )
-rtl=(rtl/ink_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/ink_pkg.sv ] || rtl+=("$file")
+rtl=("$rtl_dir/ink_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/ink_pkg.sv" ] || rtl+=("$file")
 done
 
 mkdir -p "$out"
-if ! verilator --binary --timing -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
      --top-module ink_compositor_tb -Mdir "$out/obj" \
      "${rtl[@]}" models/*.v "${kit[@]}" tb/ink_compositor_tb.sv > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -40

@@ -22,10 +22,11 @@ from ink_model.line_fetch import (COVERAGE_WORDS, LINE_WORDS, fetch_line, line_t
 from ink_model.queue import Beam, Entry, SegmentQueue, head_action
 from ink_model.raster import draw, draw_segment
 from ink_model.rmw import count_pairs, count_stalls, span_stream
+from ink_model.status import periodic_edges, pixel_reset_status
 from ink_model.tile_store import (TileStore, bank_location, decode_field, dirty_location,
                                   encode_field, Field, map_location)
 
-CASES = ("workload", "edges", "exhaustion", "rmw", "blend")
+CASES = ("workload", "edges", "exhaustion", "rmw", "blend", "status")
 
 
 def random_segments(seed, count):
@@ -525,6 +526,67 @@ def test_one_row_odd_part_pairs_and_stalls():
 
     column = Segment(16 * 16 + 8, 16 * 5 + 8, 0, 16 * 30, 32, 1)
     assert count_stalls(span_stream([column])) == (0, len(span_stream([column])) + 3)
+
+
+# ----------------------------------------------------------------------------
+#  STATUS around a pixel reset
+# ----------------------------------------------------------------------------
+
+BUS = periodic_edges(1000, 4000, 161000)
+
+
+def states(bits, value):
+    return [state for state, bit in enumerate(bits) if bit == value]
+
+
+def test_palette_busy_at_entry_in_func60():
+    # Pixel edges at 2000 + 5668 k. pix_rst_n falls at 9100, is sampled at
+    # 13336 and 19004, so the reset takes effect at 19004. hclk edges 21000
+    # (5) and 25000 (6) follow: PIXEL_OK reads 0 from state 6, the request
+    # clears at edge 7. The acknowledge clears at the second pixel edge,
+    # 30340, and reaches the bus side at 37000 (9).
+    pixel = periodic_edges(2000, 5668, 2000 + 5668 * 80)
+    odd = pixel_reset_status(BUS, pixel, 9100, 60300, request_odd=True)
+    even = pixel_reset_status(BUS, pixel, 9100, 60300, request_odd=False)
+    assert not odd.ambiguous
+    assert states(odd.pixel_ok, 0) == list(range(6, 19))
+    assert states(odd.palette_busy, 1)[:2] == [7, 8]
+    assert odd.busy_on_entry == 2
+    assert even.busy_on_entry == 0 and 7 not in states(even.palette_busy, 1)
+
+
+def test_palette_busy_after_release():
+    # pix_rst_n rises at 60300 and is sampled at 64348 and 70016. PIXEL_OK
+    # reads 1 from hclk edge 77000 (19). The palette is sent again at 81000
+    # (20), seen by the pixel domain at its third edge after, 92688, and
+    # PALETTE_BUSY falls at the third hclk edge after that, 101000 (25).
+    pixel = periodic_edges(2000, 5668, 2000 + 5668 * 80)
+    status = pixel_reset_status(BUS, pixel, 9100, 60300, request_odd=False)
+    assert status.pixel_ok[18] == 0 and status.pixel_ok[19] == 1
+    assert status.palette_busy[19] == 0
+    assert states(status.palette_busy, 1) == list(range(20, 25))
+
+
+def test_palette_busy_at_entry_in_func120_follows_the_phase():
+    # At 120 Hz the acknowledge clears two pixel clocks (5.67 ns) after the
+    # entry, so it reaches the bus side together with the request or one bus
+    # cycle after it, by the phase of the clocks.
+    late = pixel_reset_status(BUS, periodic_edges(1500, 2834, 1500 + 2834 * 80), 9100, 60300,
+                              request_odd=True)
+    early = pixel_reset_status(BUS, periodic_edges(0, 2834, 2834 * 80), 9100, 60300,
+                               request_odd=True)
+    assert late.busy_on_entry == 1 and states(late.palette_busy, 1)[0] == 5
+    assert early.busy_on_entry == 0
+    for status in (late, early):
+        assert not status.ambiguous
+        assert len([state for state in states(status.palette_busy, 1) if state > 10]) in (4, 5)
+
+
+def test_coincident_edges_are_flagged():
+    pixel = periodic_edges(2000, 5668, 2000 + 5668 * 80)
+    # the entry edge 19004 lies 4 ps from the hclk edge 19000
+    bus = periodic_edges(3000, 4000, 163000)
+    assert pixel_reset_status(bus, pixel, 9100, 60300, request_odd=True).ambiguous
 
 
 # ----------------------------------------------------------------------------
