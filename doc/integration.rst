@@ -19,7 +19,7 @@ whole die, so the chip routes no wire across the block.
 The ports and registers are given in the interface specification (Ink
 overlay compositor: interface specification, sections 1 and 5), and the
 behaviour in the specification (Ink overlay compositor: specification).
-Figures measured on the layout come from run 007, whose sign-off is still
+Figures measured on the layout come from run 008, whose sign-off is still
 open.
 
 2. Pins
@@ -75,19 +75,19 @@ The port budgets of section 5 count from the mean arrival of the clock at
 the domain's registers, not from the clock pin. The chip's tree must
 therefore deliver its edge to the block's clock pin earlier than to its
 own sinks by the block's insertion delay. The insertion measured in run
-007 is listed below, with the latest register for comparison.
+008 is listed below, with the latest register for comparison.
 
 ==========  ==============  ==============  ==============  ================
 Clock       Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Latest SS (ps)
 ==========  ==============  ==============  ==============  ================
-clk_core    501.0           367.8           294.4           590.7
-pix_hi      581.0           436.2           353.8           666.5
-pix_lo      579.5           435.1           352.9           664.9
+clk_core    287.6           232.4           203.9           316.7
+pix_hi      378.2           300.6           259.7           396.1
+pix_lo      380.5           301.8           260.3           398.4
 ==========  ==============  ==============  ==============  ================
 
 The Liberty views give the insertion of every clock, hclk included, as
-their clock-tree-path arcs. Skew inside clk_core and the pixel domain is
-139.5 and 139.8 ps at SS, above the 80 ps target.
+their clock-tree-path arcs. Skew inside clk_core, the pixel domain and
+hclk is 62.3, 50.2 and 10.5 ps at SS, within the 80 ps target.
 
 4. Resets
 =========
@@ -198,8 +198,12 @@ change only between frames or during a pixel reset. The panel timing is
 fixed, so the pixel latency is 6 clocks in both modes.
 
 The switching has been simulated with the kit's cell models (shortest
-pulse 1,417.2 ps against the 1,417.2 ps high phase of pix_hi), but not
-yet on the routed netlist.
+pulse 1,417.2 ps against the 1,417.2 ps high phase of pix_hi) and on the
+routed netlist of run 008 with SDF delays at SS and FF. On the layout a
+switch adds no short pulse, but the clock cells delay a fall a few ps more
+than a rise, so the low phase of a 50% clock narrows along the tree: at a
+pixel register it is 1,380.1 ps at SS (1,399.0 at FF) against the 1,417.2 ps high phase of
+pix_hi, and at a clk_core register 423.2 ps (436.7 at FF) against 444.4 ps.
 
 7.2 Test mode
 -------------

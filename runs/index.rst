@@ -23,4 +23,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
 005    c3e28e6 / f7d5800           routed    -116.0   -       -104.6 0         1      96,320       005_first_route.rst
 006    673a7e5 (freeze)            synth     -        -       -      -         -      87,076       006_rtl_freeze.rst
 007    673a7e5 / c2c62c0           signoff   -7.7     -13.4   -38.5  0         0      109,552      007_first_signoff.rst
+008    673a7e5 / 8254f27           signoff   +0.2     0       -9.8   0         2      100,263      008_floorplan_trees.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========
