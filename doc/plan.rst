@@ -573,7 +573,9 @@ line buffer). The outline is twice as tall as it is wide, because the
 166.6 um tile map cannot stand in a block half as tall as it is wide. The
 final outline is fixed at RTL freeze from the synthesized area: a die of
 164.00 x 328.05 um with a 159.68 x 323.73 um core (RTL 673a7e5, 10,673.3
-um2 of standard cells before scan).
+um2 of standard cells before scan). The core keeps that size since the freeze.
+Synthesis that keeps the state machines in their RTL encoding gives 10,653.4
+um2 from the same RTL.
 
 The eight banks stand in two rows of four across the middle, each pair
 mirrored so that its pins face a shared channel where the read-modify-write

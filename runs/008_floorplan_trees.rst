@@ -133,7 +133,14 @@ markers where the trunk rule's double width turns vertical at the
 clk_core root, and the mutants bar (25 of 30). Setup met in every mode at
 every corner (+0.2 ps at SS), hold met on every register path (+0.5 ps at
 FF in func120), clock-pin slew was at most 54.1 ps at TT and port
-registers within 14.5 ps of the mean. SECONDRUN
+registers within 14.5 ps of the mean.
+
+With the pending list brought up to date, a second full run on the same
+layout (no --record) ended as below, its record check within the
+tolerance of runs/signoff.csv (008_floorplan_trees/verdict.txt)::
+
+    SIGNOFF OPEN ink_compositor (not signed off): 24 passed; open: mutants,
+    drc, slack, clocks, electrical
 
 The routed netlist with SDF delays (tests/clock_mux_layout) keeps every
 clock edge across a pixel-clock switch and a test-mode entry, but the
@@ -174,3 +181,7 @@ What failed or went unchecked
 - The global-route hold margin was 10 ps. The shift between global-route
   and extracted hold slack measured on run 007 is 4.1 ps on average and
   12.4 ps at the 90th percentile, so the next run takes a larger margin.
+- ``make views views-open`` on this layout opened 19 of 19 views
+  (008_floorplan_trees/views_open.txt). Its own STA with the written shift
+  SDC reads hold -18.4 ps at FF, where sign-off reads -9.8 ps on the shift
+  outputs; the difference was not examined.

@@ -26,15 +26,19 @@ The design is not signed off. The RTL is frozen at commit 673a7e5 (run
 164.00 x 328.05 um die and a 159.68 x 323.73 um core at 54.8% utilization,
 and no routing violation. The clock trees are built from the floorplan
 (doc/plan.rst section 13.1) and meet every skew and insertion target at SS,
-TT and FF (tests/layout). The full `signoff run` on that layout ended in SIGNOFF FAIL with 22 checks passed
-(run 008's first run, which also wrote runs/signoff.csv). Setup and hold on
-every register path, clock-pin slew, port-register skew, the RTL
+TT and FF (tests/layout). The first full `signoff run` on that layout
+ended in SIGNOFF FAIL with 22 checks passed (run 008's first run, which
+also wrote runs/signoff.csv). Setup and hold on every register path, clock-pin slew, port-register skew, the RTL
 correspondence, power, IR drop, routing, LVS, gate-level simulation and the
 bench pass. What failed is slew on 57 pins, hold at 24 outputs in shift at
 FF, the missing buffers on the pixel clock ports, two M6 width markers of
 the clock trunk rule and the mutants bar, together with five pending rows
 under which nothing failed any more. With the pending list brought up to
-date, a second full run on the same layout SECONDRUN
+date, a second full run on the same layout ended in SIGNOFF OPEN: 24 passed,
+open mutants, drc, slack, clocks and electrical, each in signoff/pending
+with its figure (runs/008_floorplan_trees/verdict.txt, with the pending
+list as committed beside this README).
+
 The targets are listed below against the measured results, with the run and
 commit that each comes from.
 
