@@ -19,15 +19,19 @@ check_constrained
 # ----------------------------------------------------------------------------
 #  Trunk rule
 # ----------------------------------------------------------------------------
-# The nets above the leaf drivers are long, so they take twice the width
-# and spacing of a signal wire.
+# The nets above the leaf drivers are long, so they take twice the spacing
+# of a signal wire, and twice the width on CLOCK_NDR_WIDE_LAYERS. M2 to M5
+# take rectangles only, and the deck bars an even multiple of the minimum
+# width across M6 (M6.W.3 at the clk_core root in run 008), so those keep
+# the minimum width.
 set block [ord::get_db_block]
 set widths [list]
 set spacings [list]
 foreach layer $::env(CLOCK_NDR_LAYERS) {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set dbu [$block getDbUnitsPerMicron]
-    lappend widths "$layer [expr { 2.0 * [$tech_layer getWidth] / $dbu }]"
+    set scale [expr { [lsearch $::env(CLOCK_NDR_WIDE_LAYERS) $layer] >= 0 ? 2.0 : 1.0 }]
+    lappend widths "$layer [expr { $scale * [$tech_layer getWidth] / $dbu }]"
     lappend spacings "$layer [expr { 2.0 * [$tech_layer getSpacing] / $dbu }]"
 }
 create_ndr -name clock_trunk -width [join $widths] -spacing [join $spacings]

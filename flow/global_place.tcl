@@ -27,13 +27,31 @@ foreach tie [list $::env(SYNTH_TIEHI) $::env(SYNTH_TIELO)] {
 
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT)
 
+# buffer_ports leaves clock inputs alone. The pixel clocks also clock the
+# glitch-free mux's synchronizers, so each gets a buffer of its own, which
+# is fixed with the mux below.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER_CELL)]
+foreach port_name $::env(CLOCK_PORT_BUFFERS) {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $buffer_master clock_port_buffer_$port_name]
+    set buffered [odb::dbNet_create $block ${port_name}_buffered]
+    $buffered setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+}
+
 # ----------------------------------------------------------------------------
 #  Clock muxes at their ports
 # ----------------------------------------------------------------------------
 # Each entry of TREE_DOMAINS names a test mux, its clock port and any other
 # clock cells that stand there. They are fixed in the rows beside the port,
 # on free sites, so that the port nets stay short.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set fixed_boxes [list]
@@ -92,7 +110,7 @@ foreach entry $::env(TREE_DOMAINS) {
     set cells [list]
     foreach prefix [concat [lindex $fields 0] [lrange $fields 2 end]] {
         foreach inst [$block getInsts] {
-            if { [string match "$prefix.*" [$inst getName]] } {
+            if { [string match "$prefix.*" [$inst getName]] || [$inst getName] == $prefix } {
                 lappend cells $inst
             }
         }

@@ -29,6 +29,7 @@ export TREE_BALANCE_PS      ?= 6
 export TREE_BALANCE_ROUNDS  ?= 0
 export TREE_BALANCE_SLEW_PS ?= 55
 export CLOCK_NDR_LAYERS     ?= M5 M6 M7
+export CLOCK_NDR_WIDE_LAYERS ?= M7
 export CTS_REPAIR_TNS       ?= 100
 export HOLD_MARGIN_PS       ?= 5
 export HOLD_MAX_BUFFER_PCT  ?= 20
@@ -43,7 +44,9 @@ export PORT_SKEW_CHECK_PS   ?= 40
 # ----------------------------------------------------------------------------
 export GROUTE_ADJUSTMENT    ?= 0.25
 export GROUTE_ITERATIONS    ?= 50
-export GROUTE_HOLD_MARGIN_PS ?= 10
+export GROUTE_HOLD_MARGIN_PS ?= 13
+export GROUTE_SLEW_MARGIN_PCT ?= 30
+export GROUTE_MAX_FANOUT    ?= 40
 export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
@@ -69,7 +72,7 @@ export GDS_EMPTY_CELLS      ?= fakeram.* fakeregfile.*
 TREE_ENV  := TREE_DOMAINS TREE_LEAF_SINKS TREE_LEAF_SPAN TREE_FANOUT TREE_LEAF_CELL \
              TREE_GATE_CELL TREE_TAP_CELL TREE_HTREE_CELL TREE_ROOT_CELL
 CTS_ENV   := TREE_BUFFER_LADDER TREE_GATE_LADDER TREE_BALANCE_PS TREE_BALANCE_ROUNDS \
-             TREE_BALANCE_SLEW_PS CLOCK_NDR_LAYERS \
+             TREE_BALANCE_SLEW_PS CLOCK_NDR_LAYERS CLOCK_NDR_WIDE_LAYERS \
              CTS_REPAIR_TNS SLEW_MARGIN_PCT
 ROUTE_TCL := flow/load.tcl flow/timing.tcl flow/checks.tcl flow/corners.tcl
 ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DIR)/*.tcl)
@@ -108,10 +111,10 @@ cts: tree
 groute: cts
 	@$(STAMP) groute --dir $(FLOW_DIR) --after cts \
 	  --inputs flow/route.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env $(ROUTE_ENV) GROUTE_ADJUSTMENT GROUTE_ITERATIONS GROUTE_HOLD_MARGIN_PS SLEW_MARGIN_PCT \
-	        ANTENNA_DIODE \
+	  --env $(ROUTE_ENV) GROUTE_ADJUSTMENT GROUTE_ITERATIONS GROUTE_HOLD_MARGIN_PS \
+	        GROUTE_SLEW_MARGIN_PCT GROUTE_MAX_FANOUT ANTENNA_DIODE \
 	  --outputs $(FLOW_DIR)/6_1_groute.odb $(FLOW_DIR)/reports/groute.rpt \
-	  -- env ROUTE_STEP=global $(OPENROAD) flow/route.tcl
+	  -- sh -c 'ROUTE_STEP=global $(OPENROAD) flow/route.tcl && ROUTE_STEP=hold $(OPENROAD) flow/route.tcl'
 
 route: groute
 	@$(STAMP) route --dir $(FLOW_DIR) --after groute \

@@ -56,10 +56,13 @@ if { $::env(ROUTE_STEP) == "global" } {
     # Slew is repaired with a margin, because extraction reads longer
     # transitions than the global routes. Hold is repaired with a margin
     # taken from the shift between global-route and extracted hold slack.
+    # A load net of 83 pins from one buffer in run 008 read 357 ps of slew
+    # once extracted, so fanout is bounded here as well.
     global_route -start_incremental
     set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
     unset_case_analysis $test_ports
-    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    set_max_fanout $::env(GROUTE_MAX_FANOUT) [current_design]
+    repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(GROUTE_SLEW_MARGIN_PCT)
     set_case_analysis 0 $test_ports
     repair_timing -setup -skip_pin_swap -repair_tns $::env(CTS_REPAIR_TNS)
     repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS) \
@@ -81,6 +84,39 @@ if { $::env(ROUTE_STEP) == "global" } {
         repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
         detailed_placement
     }
+
+    check_placement -verbose
+    global_connect
+    check_supply_pins
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    write_db [flow_path 6_1_groute.odb]
+} elseif { $::env(ROUTE_STEP) == "hold" } {
+    load_corners 6_1_groute.odb
+    read_built_sdc $::env(HOLD_MODE)
+    set_dont_use $::env(PLACE_DONT_USE)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    check_constrained
+
+    # ------------------------------------------------------------------------
+    #  Hold in the test mode
+    # ------------------------------------------------------------------------
+    # The global routes are not kept in the database, so they are found
+    # again for the repaired placement before the test mode's hold is
+    # repaired on them (24 outputs missed by up to 9.8 ps at FF in run 008,
+    # where shift was repaired on placement parasitics only).
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
+    global_route -congestion_iterations $::env(GROUTE_ITERATIONS)
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file [flow_path reports/groute_congestion_hold.rpt]
 
     check_placement -verbose
     global_connect

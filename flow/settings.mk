@@ -89,7 +89,10 @@ export PLACE_DENSITY        ?= 0.60
 export PLACE_PAD            ?= 0
 export PLACE_REPAIR_TIMING  ?= 1
 export SCAN_BAND            ?= 5.0
-export TREE_DOMAINS         ?= u_core_test_mux:clk_core u_bus_test_mux:hclk u_pixel_test_mux:pix_hi:u_pixel_mux
+export CLOCK_PORT_BUFFERS   ?= pix_hi pix_lo
+export CLOCK_PORT_BUFFER_CELL ?= BUFx12f_ASAP7_75t_SL
+export TREE_DOMAINS         ?= u_core_test_mux:clk_core u_bus_test_mux:hclk \
+                               u_pixel_test_mux:pix_hi:clock_port_buffer_pix_hi:clock_port_buffer_pix_lo:u_pixel_mux
 
 # Signals stay on M1 to M7; the pins' layers and M8 and M9 carry supply only.
 export SIGNAL_LAYERS        ?= M2-M7
