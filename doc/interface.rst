@@ -84,6 +84,25 @@ the specification (Ink overlay compositor specification, sections 4 to 7).
 A segment taken in the two cycles before a core reset takes effect is lost
 with the rest of the core's state.
 
+Once the queue is full, segments are taken at the rate at which they are
+drawn. That rate depends on the bank of a row (the row modulo 8) only
+through the read-modify-write stalls of the specification (section 7.5),
+whose rule compares banks and words with each other and treats the eight
+banks alike. Every other stage sees a row only by its place in the box and
+by its tile. A stream moved down by one pixel row is therefore taken at the
+same cycles, counted from its first segment, as the stream itself, when
+all of the following hold for both:
+
+* no frame start has reached the core since its reset, so the beam is not
+  valid (specification, section 5.2), and no bus command is outstanding;
+* the core is idle when the stream is offered, with the same tiles mapped;
+* every box keeps its tiles and stays inside the panel;
+* neither the lookup cache nor a write-back register holds a tile or word
+  of the stream.
+
+This holds with the pool full, when the spans of unmapped tiles are
+dropped.
+
 3. Pass-through
 ===============
 

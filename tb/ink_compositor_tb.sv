@@ -2204,11 +2204,74 @@ module ink_compositor_tb;
   endtask
 
   // ==========================================================================
+  //  Bank symmetry
+  // ==========================================================================
+  // One stream drawn on rows of bank 7, then again one row lower, with the
+  // pool full from the case. Tiles (11, 0), (12, 0), (20, 0) to (23, 0) and
+  // (40, 0) are mapped. Each span of the stroke in tile (70, 0) finds no slot
+  // and holds the tile manager for a miss, so the spans behind it reach the
+  // read-modify-write unit back to back. These are row 7 of tiles 11 and 12,
+  // a forward of the second and a read of row 15 in tile 12, while the full
+  // queue waits on the walker.
+  localparam int SYM_FILL = 30;
+  localparam int SYM_SEGS = 5 + SYM_FILL;
+
+  function automatic logic [63:0] sym_segment(input int i, input int shift);
+    case (i)
+      0:       return seg_dot(372, 4 + shift, 24, 2);
+      1:       return seg_dot(404, 4 + shift, 24, 2);
+      2:       return seg_vline(2250, 5 + shift, 27 + shift, 48, 5);
+      3:       return seg_hline(378, 396, 7 + shift, 16, 3);
+      4:       return seg_vline(389, 17 + shift, 21 + shift, 64, 6);
+      default: return seg_pack(16 * 1284 + (i % 8), 16 * (24 + shift) + 8, 384, 0, 128, 7);
+    endcase
+  endfunction
+
+  task automatic bank_symmetry();
+    longint offset [2][SYM_SEGS];
+    int     first;
+    int     moved;
+    /*verilator unroll_disable*/
+    for (int shift = 0; shift < 2; shift++) begin
+      // four other tiles into the lookup cache, and their words into every
+      // write-back register, so that both passes start from the same state
+      first = seg_taken;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) send(seg_vline(32 * (20 + k) + 16, 2, 12, 48, 4));
+      wait_taken(first + 4, 5000.0);
+      wait_core(1500);
+
+      first = seg_taken;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < SYM_SEGS; i++) send(sym_segment(i, shift));
+      wait_taken(first + SYM_SEGS, 20000.0);
+      wait_core(3000);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < SYM_SEGS; i++) offset[shift][i] = take_pos[first + i] - take_pos[first];
+    end
+
+    moved = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SYM_SEGS; i++) begin
+      checks++;
+      if (offset[1][i] != offset[0][i]) begin
+        if (moved == 0)
+          fail($sformatf("segment %0d taken %0d cycles after the first on bank 7 rows, %0d one row lower",
+                         i, offset[0][i], offset[1][i]));
+        moved++;
+      end
+    end
+    $display("bank symmetry: %0d of %0d segments taken at other cycles one row lower, last at +%0d",
+             moved, SYM_SEGS, offset[0][SYM_SEGS - 1]);
+  endtask
+
+  // ==========================================================================
   //  Run: exhaust
   // ==========================================================================
   task automatic run_exhaust();
     logic [63:0] mixed;
     logic [63:0] later;
+    int          start;
     watchdog_ns = 300000.0;
     if (!load_case("exhaustion")) return;
     model_against_case("exhaustion");
@@ -2226,6 +2289,10 @@ module ink_compositor_tb;
     expect_reg(A_STATUS, ST_POOL, ST_POOL, "POOL_EXHAUSTED after the case");
     check(irq === 1'b0, "irq high with IRQ_EN clear");
 
+    // draw timing alike on every bank, with the pool still full
+    bank_symmetry();
+    start = seg_taken;
+
     // W1C only on a one, irq only with IRQ_EN
     reg_write(A_STATUS, 32'h0000_003E);
     expect_reg(A_STATUS, ST_POOL, ST_POOL, "POOL_EXHAUSTED after writing 0");
@@ -2240,7 +2307,7 @@ module ink_compositor_tb;
     // a retire meets a segment that finds no slot (C4)
     mixed = seg_vline(16, 24, 40, 64, 0);
     send(mixed);
-    wait_taken(case_count + 1, 5000.0);
+    wait_taken(start + 1, 5000.0);
     wait_core(20);
     reg_write(A_RETIRE, 32'(tile_index(0, 0)));
     wait_cmd_idle(20000.0, "retire during a segment with no free slot");
@@ -2261,7 +2328,7 @@ module ink_compositor_tb;
     m_exhausted = 1'b0;
     later = seg_dot(240, 48, 64, 12);
     send(later);
-    wait_taken(case_count + 2, 5000.0);
+    wait_taken(start + 2, 5000.0);
     wait_core(400);
     check(!m_exhausted, "reference store exhausted by the last segment");
     expect_reg(A_STATUS, ST_POOL, 32'h0, "POOL_EXHAUSTED after the last segment");

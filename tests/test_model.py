@@ -528,6 +528,38 @@ def test_one_row_odd_part_pairs_and_stalls():
     assert count_stalls(span_stream([column])) == (0, len(span_stream([column])) + 3)
 
 
+def bank_symmetry_stream(shift):
+    # the exhaust run's stream, with row 7 + shift as its first stroke's row
+    return ([Segment(16 * 372 + 8, 16 * (4 + shift) + 8, 0, 0, 24, 2),
+             Segment(16 * 404 + 8, 16 * (4 + shift) + 8, 0, 0, 24, 2),
+             Segment(16 * 2250 + 8, 16 * (5 + shift) + 8, 0, 16 * 22, 48, 5),
+             Segment(16 * 378 + 8, 16 * (7 + shift) + 8, 16 * 18, 0, 16, 3),
+             Segment(16 * 389 + 8, 16 * (17 + shift) + 8, 0, 16 * 4, 64, 6)]
+            + [Segment(16 * 1284 + k % 8, 16 * (24 + shift) + 8, 384, 0, 128, 7)
+               for k in range(5, 35)])
+
+
+def test_stream_one_row_lower_keeps_its_stalls():
+    upper = bank_symmetry_stream(0)
+    lower = bank_symmetry_stream(1)
+    for segment, moved in zip(upper, lower):
+        assert clamped_box(segment) == raw_box(segment)
+        assert raw_box(moved).row_lo // 32 == raw_box(segment).row_lo // 32
+        assert raw_box(moved).row_hi // 32 == raw_box(segment).row_hi // 32
+        before = [(span.col, span.row + 1, span.coverage) for span in walk(setup(segment, 8))]
+        after = [(span.col, span.row, span.coverage) for span in walk(setup(moved, 8))]
+        assert before == after
+
+    # Tile (70, 0) has no slot, so its spans are dropped before the pipeline.
+    # The rest reach it as two words of bank 7, a forward and another word.
+    kept = [[access for access in span_stream(stream, lanes=8)
+             if access.col * 8 // 32 != 70] for stream in (upper, lower)]
+    assert count_stalls(kept[0]) == count_stalls(kept[1])
+    words = [(access.bank, access.word) for access in kept[0]]
+    first = words.index((7, (11, 7)))
+    assert words[first:first + 4] == [(7, (11, 7)), (7, (12, 7)), (7, (12, 7)), (7, (12, 15))]
+
+
 # ----------------------------------------------------------------------------
 #  STATUS around a pixel reset
 # ----------------------------------------------------------------------------
