@@ -16,12 +16,18 @@ foreach lib $libs {
 read_verilog [file join $views $top.v]
 link_design -no_black_boxes $top
 
-foreach mode $::env(MODES) {
-    read_sdc -mode $mode [file join $views ${top}_$mode.sdc]
-}
 read_spef -name extracted [file join $views $top.spef]
+
+# OpenSTA keeps port loads with the current scene, so a set_load read ahead
+# of define_scene is lost. Each scene is defined first and made current
+# while its mode's SDC is read (set_scene itself fails in this build).
 foreach mode $::env(MODES) {
+    set_mode $mode
     define_scene $mode -mode $mode -liberty $libs -spef extracted
+}
+foreach mode $::env(MODES) {
+    sta::set_cmd_scene [sta::find_scene $mode]
+    read_sdc -mode $mode [file join $views ${top}_$mode.sdc]
 }
 
 proc read_report { path } {
