@@ -75,8 +75,13 @@ if { $swapped > 0 } {
     eco_read_spef [flow_path $::env(ECO_INPUT).spef]
 }
 global_route -start_incremental
+# The resizer sees no slew on a net held constant, so the test ports'
+# nets (scan_en reaches every scan flop and clock gate) are freed for it.
 if { $repair_setup } {
+    set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
+    unset_case_analysis $test_ports
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+    set_case_analysis 0 $test_ports
     eco_figures "$mode after slew repair"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \

@@ -12,6 +12,32 @@ load_corners 6_3_eco.odb
 read_built_sdc $::env(MAIN_MODE)
 
 # ----------------------------------------------------------------------------
+#  Clock muxes in SLVT
+# ----------------------------------------------------------------------------
+# The muxes at the clock ports come from the RTL in RVT, and stand ahead of
+# every register of their domain. The pixel clock passes three of them (97 ps
+# of its 428.5 ps insertion at SS in run 009), so they take SLVT like the
+# tree's own cells. A swap keeps the footprint and the wires.
+set block [ord::get_db_block]
+set clock_cells 0
+foreach entry $::env(TREE_DOMAINS) {
+    set fields [split $entry :]
+    foreach prefix [concat [lindex $fields 0] [lrange $fields 2 end]] {
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if { ![string match "$prefix.*" [$inst getName]]
+                 || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
+                 || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] } {
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${stem}SL] 0]
+            incr clock_cells
+        }
+    }
+}
+puts "clock mux cells in SLVT: $clock_cells"
+
+# ----------------------------------------------------------------------------
 #  Setup repair by threshold swaps
 # ----------------------------------------------------------------------------
 source [file join $flow_scripts vt_swap.tcl]
@@ -67,7 +93,6 @@ write_spef [flow_path 6_final.spef]
 # ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
 set fill 0
 set cells 0
 foreach inst [$block getInsts] {

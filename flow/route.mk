@@ -50,9 +50,9 @@ export GROUTE_MAX_FANOUT    ?= 40
 export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
-export ECO_REPAIR           ?= 0
-export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE) $(MAIN_MODE)
-export ECO_SETUP_MARGIN_PS  ?= 0
+export ECO_REPAIR           ?= 1
+export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE)
+export ECO_SETUP_MARGIN_PS  ?= 5
 export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
 export ECO_PAD_SITES        ?= 1
@@ -153,7 +153,7 @@ eco: route
 finish: eco
 	@$(STAMP) finish --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/finish.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
-	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
+	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS VT_SWAP_ROUNDS VT_SWAP_MAX_PCT TREE_DOMAINS \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 	            $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
 	  -- $(OPENROAD) flow/finish.tcl
