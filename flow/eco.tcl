@@ -81,6 +81,9 @@ if { $repair_setup } {
     set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
     unset_case_analysis $test_ports
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+    if { $::env(ECO_SPLIT) } {
+        eco_split_slow_nets $::env(ECO_SPLIT_BUFFER)
+    }
     set_case_analysis 0 $test_ports
     eco_figures "$mode after slew repair"
 }

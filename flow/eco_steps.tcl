@@ -200,6 +200,84 @@ proc eco_remove_wires { } {
     }
 }
 
+# ----------------------------------------------------------------------------
+#  Slew left after repair
+# ----------------------------------------------------------------------------
+# repair_design judges a changed net by its placement estimate, so a routed
+# wire with a detour can stay over the limit (run 009: a scan_en branch of
+# 249 um to eleven clock-gate clones, 467 ps at SS). The loads over the limit
+# on each such net move to a new buffer halfway between the driver and their
+# centroid.
+proc eco_split_slow_nets { cell } {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -digits 1
+    set text [utl::teeStringEnd]
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if { $master == "NULL" } {
+        flow_error "no cell $cell"
+    }
+    set groups [dict create]
+    foreach line [split $text \n] {
+        if { [regexp {VIOLATED} $line] } {
+            if { ![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> inst_name pin_name] } {
+                flow_error "unread slew line: $line"
+            }
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            if { $inst == "NULL" } {
+                flow_error "no instance $inst_name"
+            }
+            set iterm [$inst findITerm $pin_name]
+            if { ![$iterm isInputSignal] } {
+                continue
+            }
+            set net_name [[$iterm getNet] getName]
+            if { ![dict exists $groups $net_name] || [lsearch -exact [dict get $groups $net_name] $iterm] < 0 } {
+                dict lappend groups $net_name $iterm
+            }
+        }
+    }
+    set count 0
+    dict for {net_name loads} $groups {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver $iterm
+            }
+        }
+        if { $driver == "" } {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+            set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+        }
+        set box [[$driver getInst] getBBox]
+        set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+        set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+        set x [expr { round(($driver_x + $sum_x / [llength $loads]) / 2.0) }]
+        set y [expr { round(($driver_y + $sum_y / [llength $loads]) / 2.0) }]
+
+        set buffer [odb::dbInst_create $block $master eco_slew_buffer_$count]
+        set split [odb::dbNet_create $block eco_slew_net_$count]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: [llength $loads] loads of $net_name behind eco_slew_buffer_$count"
+        incr count
+    }
+    return $count
+}
+
 proc eco_detailed_route { report } {
     set block [ord::get_db_block]
     if { $::env(ECO_ROUTE_ATTEMPTS) == 0 } {

@@ -51,7 +51,9 @@ export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
 export ECO_REPAIR           ?= 1
-export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE)
+export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE) $(MAIN_MODE)
+export ECO_SPLIT_LAST       ?= 1
+export ECO_SPLIT_BUFFER     ?= BUFx6f_ASAP7_75t_L
 export ECO_SETUP_MARGIN_PS  ?= 5
 export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
@@ -79,7 +81,7 @@ ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DI
 ROUTE_ENV := MAIN_MODE PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS REPAIR_TEST_PORTS \
              FREE_SCAN_ENABLE_MODES SHIFT_CLOCK CLOCK_WIRE_LAYER HOLD_MARGIN_PS \
              HOLD_MAX_BUFFER_PCT HOLD_MODE SCAN_BALANCE_PS SCAN_BALANCE_STEP_PS SCAN_BALANCE_BUFFER
-ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_LAST ECO_SPLIT_BUFFER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
              ECO_SLEW_MARGIN_PCT ECO_PAD_SITES ECO_ROUTE_ATTEMPTS ECO_TYPICAL_LIBS \
              VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
              DROUTE_END_ITERATION
@@ -135,11 +137,12 @@ eco: route
 	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
 	  -- sh -c 'passes="$(if $(filter 1,$(ECO_REPAIR)),$(ECO_PASSES),$(MAIN_MODE))"; \
-	            input=6_2_route; pass=0; \
+	            input=6_2_route; pass=0; last=$$(echo $$passes | wc -w); \
 	            for mode in $$passes; do \
 	              pass=$$((pass + 1)); output=6_3_eco_$$pass; \
 	              setup=0; [ "$$mode" = "$(MAIN_MODE)" ] && setup=1; \
-	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	              split=0; [ $$pass -eq $$last ] && split=$(ECO_SPLIT_LAST); \
+	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_SPLIT=$$split ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	                $(OPENROAD) flow/eco.tcl || exit 1; \
 	              input=$$output; \
 	            done; \
