@@ -58,14 +58,15 @@ scan-shift-routed: finish
 mux-layout: finish
 	bash tests/clock_mux_layout/run.sh $(FLOW_DIR)
 
-signoff:
-	@python3 tests/ci_steps.py \
-	  "sign-off=$(MAKE) signoff-run" \
-	  "layout targets=$(MAKE) layout-checks" \
-	  "scan shift on the routed layout=$(MAKE) scan-shift-routed" \
-	  "four-state reset=bash tests/four_state/run.sh" \
-	  "clock mux switching=bash tests/clock_mux/run.sh" \
-	  "clock mux switching on the layout=$(MAKE) mux-layout"
+# The layout's stages must be up to date before the steps share the cores.
+signoff: gds
+	@python3 tests/ci_steps.py --logs $(SIGNOFF_OUT)/steps \
+	  --threads 8 "sign-off=$(MAKE) signoff-run" \
+	  --threads 2 "layout targets=$(MAKE) layout-checks" \
+	  --threads 1 "scan shift on the routed layout=$(MAKE) scan-shift-routed" \
+	  --threads 1 "four-state reset=bash tests/four_state/run.sh" \
+	  --threads 1 "clock mux switching=bash tests/clock_mux/run.sh" \
+	  --threads 2 "clock mux switching on the layout=$(MAKE) mux-layout"
 
 # ----------------------------------------------------------------------------
 #  Landing checks
