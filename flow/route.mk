@@ -51,7 +51,7 @@ export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
 export ECO_REPAIR           ?= 1
-export ECO_PASSES           ?= $(MAIN_MODE) $(HOLD_MODE) $(MAIN_MODE)
+export ECO_PASSES           ?= $(MAIN_MODE) $(MAIN_MODE)
 export ECO_SPLIT_LAST       ?= 1
 export ECO_SPLIT_BUFFER     ?= BUFx6f_ASAP7_75t_L
 export ECO_SETUP_MARGIN_PS  ?= 5
@@ -130,7 +130,9 @@ route: groute
 # ----------------------------------------------------------------------------
 # One session a pass of ECO_PASSES, each with its mode's constraints; setup
 # and slew are repaired in the main mode only. With the repair off, one pass
-# copies the routed layout.
+# copies the routed layout. Shift hold is repaired at global route: a shift
+# pass here read 590 hold misses at FF in its three-corner session where a
+# one-corner reading found none, and its routing did not converge in run 009.
 eco: route
 	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
