@@ -19,7 +19,7 @@ whole die, so the chip routes no wire across the block.
 The ports and registers are given in the interface specification (Ink
 overlay compositor: interface specification, sections 1 and 5), and the
 behaviour in the specification (Ink overlay compositor: specification).
-Figures measured on the layout come from run 008, whose sign-off is still
+Figures measured on the layout come from run 009, whose sign-off is still
 open.
 
 2. Pins
@@ -75,19 +75,19 @@ The port budgets of section 5 count from the mean arrival of the clock at
 the domain's registers, not from the clock pin. The chip's tree must
 therefore deliver its edge to the block's clock pin earlier than to its
 own sinks by the block's insertion delay. The insertion measured in run
-008 is listed below, with the latest register for comparison.
+009 is listed below, with the latest register for comparison.
 
 ==========  ==============  ==============  ==============  ================
 Clock       Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Latest SS (ps)
 ==========  ==============  ==============  ==============  ================
-clk_core    287.6           232.4           203.9           316.7
-pix_hi      378.2           300.6           259.7           396.1
-pix_lo      380.5           301.8           260.3           398.4
+clk_core    299.9           244.0           215.1           333.2
+pix_hi      366.8           300.7           266.7           390.1
+pix_lo      368.9           302.1           267.5           392.2
 ==========  ==============  ==============  ==============  ================
 
 The Liberty views give the insertion of every clock, hclk included, as
 their clock-tree-path arcs. Skew inside clk_core, the pixel domain and
-hclk is 62.3, 50.2 and 10.5 ps at SS, within the 80 ps target.
+hclk is 59.0, 64.5 and 9.2 ps at SS, within the 80 ps target.
 
 4. Resets
 =========
@@ -199,11 +199,11 @@ fixed, so the pixel latency is 6 clocks in both modes.
 
 The switching has been simulated with the kit's cell models (shortest
 pulse 1,417.2 ps against the 1,417.2 ps high phase of pix_hi) and on the
-routed netlist of run 008 with SDF delays at SS and FF. On the layout a
+routed netlist of run 009 with SDF delays at SS and FF. On the layout a
 switch adds no short pulse, but the clock cells delay a fall a few ps more
 than a rise, so the low phase of a 50% clock narrows along the tree: at a
-pixel register it is 1,380.1 ps at SS (1,399.0 at FF) against the 1,417.2 ps high phase of
-pix_hi, and at a clk_core register 423.2 ps (436.7 at FF) against 444.4 ps.
+pixel register it is 1,383.9 ps at SS (1,399.2 at FF) against the 1,417.2 ps high phase of
+pix_hi, and at a clk_core register 421.0 ps (434.2 at FF) against 444.4 ps.
 
 7.2 Test mode
 -------------

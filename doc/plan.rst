@@ -628,13 +628,22 @@ within 20 um. Free registers get a buffer, and gated registers get their
 clock gate, which is cloned for each such cluster and placed at its
 registers. Gated and free registers therefore pass the same number of
 stages, with no delay cells. The root, H-tree and tap nets take a
-non-default rule of twice the width and spacing on M5 to M7. The tree cells
-are SLVT (BUFx24 in the H-tree, BUFx16f at the taps, BUFx10 and ICGx4 at
-the leaves), which adds about 700 cells to the SLVT share.
+non-default rule of twice the spacing on M5 to M7 and twice the width on M7.
+M2 to M5 take rectangles only, and the rules bar an even multiple of the
+minimum width across M6, so those layers keep the minimum width. The tree
+cells are SLVT (BUFx24 in the H-tree, BUFx16f at the taps, BUFx10 and ICGx4
+at the leaves), which adds about 700 cells to the SLVT share. pix_hi and
+pix_lo each drive a BUFx12f buffer beside the glitch-free mux, so that the
+mux synchronizers sit behind a tree cell, and the combinational cells of
+the muxes at the ports, which the RTL instantiates in RVT, are swapped to
+SLVT at finish.
 
 The stages of each tree add up to its insertion as below, at SS with
-placement parasitics (run 008, before timing repair). A stage's delay
-includes the wire that it drives.
+placement parasitics (run 008, before timing repair, without the pixel
+port buffer). A stage's delay includes the wire that it drives. On the
+routed layout of run 009 the port buffer adds 16.5 ps to the pixel clock,
+and the swap of the mux cells to SLVT at finish takes 38.4 ps off its
+latest register (428.5 to 390.1 ps at SS).
 
 ==============================  ============  ==========================
 Stage                           clk_core ps   pixel clock (pix_hi) ps
