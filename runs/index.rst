@@ -24,4 +24,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
 006    673a7e5 (freeze)            synth     -        -       -      -         -      87,076       006_rtl_freeze.rst
 007    673a7e5 / c2c62c0           signoff   -7.7     -13.4   -38.5  0         0      109,552      007_first_signoff.rst
 008    673a7e5 / 8254f27           signoff   +0.2     0       -9.8   0         2      100,263      008_floorplan_trees.rst
+009    673a7e5 / a04a0ce           signoff   +1.0     0       -8.5   0         0      102,918      009_port_buffers_eco.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========

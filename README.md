@@ -14,58 +14,52 @@ fabric's 256-bit read-data channel from its west edge to its east edge.
 
 ![floorplan with clock trunks](runs/floorplan.png)
 
-The floorplan above (runs/floorplan.png, `make picture`, run 008) shows the
+The floorplan above (runs/floorplan.png, `make picture`, run 009) shows the
 13 macros, the density of standard cells, the pass-through corridor between
 the bank rows and the clock trunks of each domain, from the root buffer at
-each clock port through the H-tree to the taps. The routed layout of run 008
+each clock port through the H-tree to the taps. The routed layout of run 009
 is runs/layout_routed.png.
 
 The design is not signed off. The RTL is frozen at commit 673a7e5 (run
-006), and run 008 has taken it to GDS with the flow of commit 8254f27:
-86,114 cells synthesized, 100,263 placed and routed cells without fill, a
-164.00 x 328.05 um die and a 159.68 x 323.73 um core at 54.8% utilization,
-and no routing violation. The clock trees are built from the floorplan
-(doc/plan.rst section 13.1) and meet every skew and insertion target at SS,
-TT and FF (tests/layout). The first full `signoff run` on that layout
-ended in SIGNOFF FAIL with 22 checks passed (run 008's first run, which
-also wrote runs/signoff.csv). Setup and hold on every register path, clock-pin slew, port-register skew, the RTL
-correspondence, power, IR drop, routing, LVS, gate-level simulation and the
-bench pass. What failed is slew on 57 pins, hold at 24 outputs in shift at
-FF, the missing buffers on the pixel clock ports, two M6 width markers of
-the clock trunk rule and the mutants bar, together with five pending rows
-under which nothing failed any more. With the pending list brought up to
-date, a second full run on the same layout ended in SIGNOFF OPEN: 24 passed,
-open mutants, drc, slack, clocks and electrical, each in signoff/pending
-with its figure (runs/008_floorplan_trees/verdict.txt, with the pending
-list as committed beside this README).
+006), and run 009 has taken it to GDS with the flow of commit a04a0ce,
+routed ECO included: 86,114 cells synthesized, 102,918 placed and routed
+cells without fill, a 164.00 x 328.05 um die and a 159.68 x 323.73 um core
+at 55.2% utilization, and no routing violation. `make signoff` from a clean
+checkout of a04a0ce on that layout ran the full `signoff run` (which
+wrote runs/signoff.csv) and the layout simulations side by side.
+It ended in SIGNOFF FAIL with 27 checks passed, and one item failed: hold in shift at FF on one scan_in path, by 8.5 ps (runs/009_port_buffers_eco/verdict.txt), now in signoff/pending with its cause. Setup, slew, port buffers, clocks, DRC, LVS, routing, the RTL correspondence, gate-level simulation, power, IR drop, coverage and the mutants bar pass. The layout targets of tests/layout pass at SS, TT and FF
+in func120 and func60, and the scan shift, four-state and clock-mux
+simulations with cell models pass. The clock-mux simulation on the routed
+netlist fails by the cells' rise and fall asymmetry, a listed finding
+(Open items). Figures and the run's record are in runs/009_port_buffers_eco.rst.
 
 The targets are listed below against the measured results, with the run and
 commit that each comes from.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Size | about 50,000 cells | 86,114 synthesized (LANES 8), 100,263 routed with taps, tree and repair cells | runs 001, 008 | over the plan, see runs/001 |
-| Setup at SS, func120 / func60 / shift | WNS >= 0 | met in every mode and corner | `signoff` run 008 | met |
-| Hold at SS, TT and FF | >= 0 | met on every register path; 24 ahb_hrdata outputs in shift at FF miss by up to 9.8 ps | `signoff` run 008 | open (output hold in shift), signoff/pending |
-| Slew | Liberty's 320 ps | 57 pins over at SS (worst 357.2 ps), 51 at TT, 53 at FF | `signoff` run 008 | open, signoff/pending |
-| Port buffers | a buffer between each port and logic | pix_hi and pix_lo drive the glitch-free mux without a buffer | `signoff` run 008 | open, signoff/pending |
-| Uncertainty, port budgets, 700 ps crossing bound, port registers | as the limits | sdc, constrained and exceptions pass; port registers within 14.5 ps (clk_core) and 14.0 ps (pixel) of the mean at SS (bound 44.4); clock-pin slew at most 54.1 ps at TT (bound 60); pix_hi and pix_lo reach two registers of the pixel mux with no tree cell between | `signoff` run 008 | met, except the pixel clock ports (signoff/pending) |
-| Skew | 80 ps per domain, both pixel modes | clk_core 62.3, pixel 50.2, hclk 10.5 ps at SS (45.1, 40.0 and 7.5 at FF) | tests/layout, run 008 | met |
-| Insertion delay | 350 ps clk_core, 420 ps pixel | latest 316.7 and 396.1 ps at SS (means 287.6 and 378.2), 225.6 and 273.9 at FF | tests/layout, run 008 | met |
-| Gray line-count spread | within one core period (888.8 ps) | 119.9 ps at SS | tests/layout, run 008 | met |
-| SLVT share | at most 32% | 16.8% of routed standard cells | tests/layout, run 008 | met |
-| Static IR drop | 3% per rail | 1.43% on VDD, 1.23% on VSS (10.0 mV), estimate from the macros' specified power; 94.3 mW on the workload at TT | `signoff` run 008 | met |
-| Utilization, outline | 53%, 2:1 | 53.0% at floorplan, 54.8% routed; 164.00 x 328.05 um | runs 006, 008 | met |
+| Size | about 50,000 cells | 86,114 synthesized (LANES 8), 102,918 routed with taps, tree and repair cells | runs 001, 009 | over the plan, see runs/001 |
+| Setup at SS, func120 / func60 / shift | WNS >= 0 | met in every mode and corner (+1.0 ps at SS in func120) | `signoff` run 009 | met |
+| Hold at SS, TT and FF | >= 0 | met on every path but one: scan_in[14] to u_merge.pix1_q[4]/SI in shift at FF, -8.5 ps (1 of 26,255 endpoints) | `signoff` run 009 | open (one path in shift), signoff/pending |
+| Slew | Liberty's 320 ps | no pin over at SS, TT or FF | `signoff` run 009 | met |
+| Port buffers | a buffer between each port and logic | every port, pix_hi and pix_lo through a BUFx12f beside the pixel mux | `signoff` run 009 | met |
+| Uncertainty, port budgets, 700 ps crossing bound, port registers, clock tree | as the limits | sdc, constrained, exceptions and clocks pass | `signoff` run 009 | met |
+| Skew | 80 ps per domain, both pixel modes | clk_core 59.0, pixel 64.5, hclk 9.2 ps at SS (45.7, 51.2 and 6.8 at FF) | tests/layout, run 009 | met |
+| Insertion delay | 350 ps clk_core, 420 ps pixel | latest 333.2 and 390.1 ps at SS (pix_lo 392.2; means 299.9 and 366.8), 242.7 and 285.8 at FF | tests/layout, run 009 | met |
+| Gray line-count spread | within one core period (888.8 ps) | 123.5 ps at SS | tests/layout, run 009 | met |
+| SLVT share | at most 32% | 16.6% of routed standard cells | tests/layout, run 009 | met |
+| Static IR drop | 3% per rail | 1.33% on VDD, 1.25% on VSS (9.3 mV), estimate from the macros' specified power; 94.4 mW on the workload at TT | `signoff` run 009 | met |
+| Utilization, outline | 53%, 2:1 | 53.0% at floorplan, 55.2% routed; 164.00 x 328.05 um | runs 006, 009 | met |
 | Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench, RTL 673a7e5 | met |
-| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 008 | met |
-| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 008 | met |
-| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF: SS and FF, no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,380.1 ps, clk_core register 423.2 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout | met with cell models; missed on the layout by the cells' rise and fall asymmetry, listed in Open items |
-| Bench | BENCH PASS in every run | 12 of 12 runs (19 of 19 items) | `signoff` run 008 | met |
+| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 009 | met |
+| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 009 | met |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF at SS and FF: no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,383.9 ps, clk_core register 421.0 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout, run 009 | met with cell models; missed on the layout by the cells' rise and fall asymmetry, listed in Open items |
+| Bench | BENCH PASS in every run | 12 of 12 runs (19 of 19 items) | `signoff` run 009 | met |
 | Reset, four-state | no control output unknown after reset | 82 checks pass in func120 and func60 | tests/four_state | met |
-| Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 008 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | `signoff` run 008 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `signoff` run 008 | open, signoff/pending |
-| Routing, LVS, DRC, RTL correspondence | SIGNOFF PASS | routing and LVS pass; RTL correspondence passes (56 of 38,789 compare points on 20,000 random cycles); DRC fails on 2 M6.W.3 markers at the clk_core root (113 of 561 windows; 49,938 markers in 16 rules that stock blocks also break, not judged) | `signoff` run 008 | open (M6.W.3), signoff/pending |
+| Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 009 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | `signoff` run 009 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` run 009 | met |
+| Routing, LVS, DRC, RTL correspondence | SIGNOFF PASS | routing, LVS and DRC pass (50,039 markers in 16 rules that stock blocks also break, not judged; 113 of 561 windows); RTL correspondence passes (12,245 of 12,301 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | `signoff` run 009 | met |
 
 ## Documents
 
@@ -126,15 +120,17 @@ make signoff
 ```
 
 which builds the layout to GDS (`make gds`: clock trees, global and
-detailed routing, the routed ECO when `ECO_REPAIR=1`, threshold swaps,
-fill and stream-out), then runs the full `signoff run` (SIGNOFF_ARGS=--record
-writes runs/signoff.csv), the layout targets of tests/layout (skew,
+detailed routing, the routed ECO's two passes, threshold swaps, fill and
+stream-out), then runs side by side the full `signoff run`
+(SIGNOFF_ARGS=--record writes runs/signoff.csv), the layout targets of tests/layout (skew,
 insertion delay and Gray spread at SS, TT and FF in func120 and func60,
 SLVT share, utilization), the scan shift simulation on the routed database,
 the four-state reset simulation, the clock-mux switching simulation with
 cell models and the same on the routed netlist with SDF delays at SS and FF
-(tests/clock_mux_layout). From a clean checkout the layout takes about two
-and a half hours at 8 threads. `make views` writes the hand-off views (GDS,
+(tests/clock_mux_layout). From a clean checkout the layout takes about four
+hours at 8 threads, one and a half of them in the routed ECO, and the
+checks after it about 40 minutes. FLOW_DIR names the run folder, and
+SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off run at the same one. `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, the netlist with and without physical cells,
 SPEF and the SDC of each mode) into $(FLOW_DIR)/views, and `make
 views-open` opens each in the tool that consumes it (tests/views). `make
@@ -149,35 +145,49 @@ the first one whose inputs changed by content. Thread count is pinned by
 
 ## Open items
 
-- Slew: 57 pins over Liberty's 320 ps at SS in run 008 (worst _102371_/A2,
-  357.2 ps). Repair before routing has a 20% margin, and the routed ECO,
-  which repairs slew on the extracted parasitics, is off by default.
-- Output hold in shift: 24 ahb_hrdata outputs miss by up to 9.8 ps at FF.
-  Hold in shift is repaired after the tree on placement parasitics only.
-- pix_hi and pix_lo drive the glitch-free mux, which now stands at the
-  pins, with no buffer between port and logic. The buffers have to go in
-  ahead of global placement, beside the fixed mux cells.
-- The routed ECO stage (flow/eco.tcl, `ECO_REPAIR=1`) converged on a copy
-  of run 007's routed database: 0 routing violations, hold met at SS, TT
-  and FF, no slew violation. Each pass reroutes every signal wire on the
-  kept guides and takes about 47 minutes, because the incremental route
-  stopped on DRT-1231, so the stage is off by default and was not run on
-  run 008.
-- The bench catches 25 of the 30 drawn mutants (bar 26). Survivors 5, 8,
-  11, 12 and 23 change no output by the reasoning in signoff/pending; no
-  stimulus was found that shows mutant 8's extra cycle at the ports.
+- Hold in shift at FF: one path, scan_in[14] to u_merge.pix1_q[4]/SI,
+  misses by 8.5 ps in run 009. The port budgets count from the register
+  nearest the mean clock arrival, and the flow chooses that register while
+  it reads the constraints, with scan_en still held and no parasitics
+  loaded. In shift it therefore counts from u_fetch.tile_data[115]/CLK
+  (349.0 ps at FF) where sign-off counts from
+  u_axi_stage_east.skid_data[51]/CLK (327.4 ps), and read this path as
+  +8.1 ps. The hand-off SDC already makes sign-off's choice (flow/views.tcl);
+  the flow's own shift timing must do the same before the next repair.
+- A shift pass of the routed ECO was tried and stopped: its three-corner
+  session read 590 hold misses at FF where a one-corner reading of the same
+  database read none, and its routing had not converged after 25 minutes
+  (55,228 violations). Shift hold is repaired at global route only.
+- The fanout bound of the global-route repair (40) split 298 nets with
+  small buffers, cost about 330 ps of setup before repair, and left 281
+  scan_en pins over the slew limit, which the routed ECO repaired. It is
+  kept because the signed layout comes from it, and should be dropped in
+  the next full run.
 - Clock-mux switching on the routed netlist with SDF delays: every pulse
   keeps its edges across a switch, but the clock cells delay a fall more
   than a rise, so a 50% input comes out a few ps narrower in one phase
-  (pixel leaf low phase 1,380.1 ps against 1,417.2 ps at SS, core leaf
-  423.2 ps against 444.4 ps). The measure is kept and this stands as a
+  (pixel leaf low phase 1,383.9 ps against 1,417.2 ps at SS, core leaf
+  421.0 ps against 444.4 ps). The measure is kept and this stands as a
   miss.
+- The second pass of run 009's routed ECO was run by hand with the stage's
+  own command, after a shift pass had been stopped, and the stage's stamp
+  was written for the committed inputs afterwards
+  (runs/009_port_buffers_eco.rst). A full `make` from synthesis has not been
+  run on commit a04a0ce.
+- The bench catches 26 of the 30 drawn mutants (the bar). Survivors 5, 11,
+  12 and 23 change no output by the reasoning in
+  runs/009_port_buffers_eco.rst; the tool's proof left them undecided.
 - The synthesized design has 86,114 cells, 1.72 times the planned 50,000,
   with LANES at 8 (runs/001_trial_synthesis.rst).
-- The router's own checker marks 313 places on the final layout (387 in
+- The router's own checker marks 361 places on the final layout (387 in
   run 007). On run 007 they were examined: each lies within 50 nm of a
   boundary of the checker's own tiles, the same places are marked before
   fill, a second grid of tiles marks none of them, and sign-off's routing
   and DRC checks do not count them (runs/008_floorplan_trees.rst).
 - Figures that involve the SRAMs rest on their typical-only views, derated
   by 10%, and are estimates.
+
+## Release 1.0
+
+Not released. `signoff run --release` needs a run with nothing open, and
+run 009 still misses hold on one shift path (Open items).
