@@ -25,13 +25,18 @@ The design is not signed off. The RTL is frozen at commit 673a7e5 (run
 routed ECO included: 86,114 cells synthesized, 102,918 placed and routed
 cells without fill, a 164.00 x 328.05 um die and a 159.68 x 323.73 um core
 at 55.2% utilization, and no routing violation. `make signoff` from a clean
-checkout of a04a0ce on that layout ran the full `signoff run` (which
-wrote runs/signoff.csv) and the layout simulations side by side.
-It ended in SIGNOFF FAIL with 27 checks passed, and one item failed: hold in shift at FF on one scan_in path, by 8.5 ps (runs/009_port_buffers_eco/verdict.txt), now in signoff/pending with its cause. Setup, slew, port buffers, clocks, DRC, LVS, routing, the RTL correspondence, gate-level simulation, power, IR drop, coverage and the mutants bar pass. The layout targets of tests/layout pass at SS, TT and FF
-in func120 and func60, and the scan shift, four-state and clock-mux
-simulations with cell models pass. The clock-mux simulation on the routed
-netlist fails by the cells' rise and fall asymmetry, a listed finding
-(Open items). Figures and the run's record are in runs/009_port_buffers_eco.rst.
+checkout of a04a0ce on that layout ran the full `signoff run` (which wrote
+runs/signoff.csv) and the layout simulations side by side in 37.8 minutes,
+and 4 of its 6 steps passed. The sign-off ended in SIGNOFF FAIL with 27
+checks passed and one item failed, hold in shift at FF on one scan_in path
+by 8.5 ps (runs/009_port_buffers_eco/verdict.txt), which is now in
+signoff/pending with its cause. Setup, slew, port buffers, clocks, DRC,
+LVS, routing, the RTL correspondence, gate-level simulation, power, IR
+drop, coverage and the mutants bar pass. The layout targets of tests/layout
+pass at SS, TT and FF in func120 and func60, and the scan shift, four-state
+and clock-mux simulations with cell models pass. The clock-mux simulation
+on the routed netlist fails by the cells' rise and fall asymmetry, a listed
+finding (Open items). The run's record is runs/009_port_buffers_eco.rst.
 
 The targets are listed below against the measured results, with the run and
 commit that each comes from.
@@ -110,8 +115,9 @@ also fail on bounds one cycle short); once placement has passed, `signoff
 run --early` on the placed database, the scan shift simulation, the
 floorplan and scan check and the placement timing reports. `.ci/run`
 installs what it needs and runs it with an empty HOME. On a clean checkout
-it took 22.9 minutes at commit a3debe3 (9 of 9 steps passed); the flow
-through placement takes about 18 of them.
+it took 26.8 minutes at commit a8b5af4 (9 of 9 steps passed) while a
+sign-off run shared the machine, and 22.9 minutes alone at a3debe3; the
+flow through placement takes about 18 to 24 of them.
 
 The routed layout and its sign-off come from
 
