@@ -8,7 +8,7 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-load_corners 6_3_eco.odb
+load_corners 6_4_hold.odb
 read_built_sdc $::env(MAIN_MODE)
 
 # ----------------------------------------------------------------------------
@@ -42,7 +42,7 @@ puts "clock mux cells in SLVT: $clock_cells"
 # ----------------------------------------------------------------------------
 source [file join $flow_scripts vt_swap.tcl]
 foreach corner {slow fast} {
-    read_spef -corner $corner [flow_path 6_3_eco.spef]
+    read_spef -corner $corner [flow_path 6_4_hold.spef]
 }
 swap_to_slvt $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_MAX_PCT)
 

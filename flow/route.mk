@@ -59,6 +59,9 @@ export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
 export ECO_PAD_SITES        ?= 1
 export ECO_ROUTE_ATTEMPTS   ?= 0
+export ECO_HOLD_PASSES      ?= shift:fast
+export ECO_HOLD_PASS_MARGIN_PS ?= 6
+export ECO_HOLD_ROUTE_ATTEMPTS ?= 3
 export ECO_TYPICAL_LIBS     := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
 export VT_SWAP_ROUNDS       ?= 4
 export VT_SWAP_MAX_PCT      ?= 30
@@ -85,11 +88,13 @@ ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_LAST ECO_SPLIT_BUFFER 
              ECO_SLEW_MARGIN_PCT ECO_PAD_SITES ECO_ROUTE_ATTEMPTS ECO_TYPICAL_LIBS \
              VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
              DROUTE_END_ITERATION
+ECO_HOLD_ENV := $(ROUTE_ENV) ECO_HOLD_PASSES ECO_HOLD_PASS_MARGIN_PS ECO_HOLD_ROUTE_ATTEMPTS \
+             ECO_PAD_SITES DROUTE_END_ITERATION SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
              SHIFT_CLOCK REPAIR_TEST_PORTS
 
-.PHONY: tree cts groute route eco finish gds route-image
+.PHONY: tree cts groute route eco eco_hold finish gds route-image
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -130,9 +135,10 @@ route: groute
 # ----------------------------------------------------------------------------
 # One session a pass of ECO_PASSES, each with its mode's constraints; setup
 # and slew are repaired in the main mode only. With the repair off, one pass
-# copies the routed layout. Shift hold is repaired at global route: a shift
-# pass here read 590 hold misses at FF in its three-corner session where a
-# one-corner reading found none, and its routing did not converge in run 009.
+# copies the routed layout. Shift hold is repaired at global route and in
+# eco_hold below: a shift pass here read 590 hold misses at FF in its
+# three-corner session where a one-corner reading found none, and its
+# routing, with every wire removed, did not converge in run 009.
 eco: route
 	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
@@ -153,10 +159,36 @@ eco: route
 	            rm -f $(FLOW_DIR)/6_3_eco_[0-9]*.odb $(FLOW_DIR)/6_3_eco_[0-9]*.spef'
 
 # ----------------------------------------------------------------------------
+#  Hold on the routed layout, one mode and corner a session
+# ----------------------------------------------------------------------------
+# Each pass of ECO_HOLD_PASSES (MODE:CORNER) loads that corner alone and
+# chooses the port budgets' reference registers as sign-off does; only the
+# nets that the repair changes are routed again. Run 009's final layout read
+# -8.5 ps in shift at FF on scan_in[14] to u_merge.pix1_q[4]/SI in this
+# reading, as in sign-off's, where the three-corner ECO session read +8.1.
+# The reading on the ECO's database, before the clock-mux cells go to SLVT
+# at finish, was 4.8 ps lower on the same paths (-13.3 ps).
+eco_hold: eco
+	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
+	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --env $(ECO_HOLD_ENV) \
+	  --outputs $(FLOW_DIR)/6_4_hold.odb $(FLOW_DIR)/6_4_hold.spef \
+	  -- sh -c 'input=6_3_eco; pass=0; \
+	            for step in $(ECO_HOLD_PASSES); do \
+	              pass=$$((pass + 1)); output=6_4_hold_$$pass; \
+	              ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	                $(OPENROAD) flow/eco_hold.tcl || exit 1; \
+	              input=$$output; \
+	            done; \
+	            cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_4_hold.odb && \
+	            cp $(FLOW_DIR)/$$input.spef $(FLOW_DIR)/6_4_hold.spef && \
+	            rm -f $(FLOW_DIR)/6_4_hold_[0-9]*.odb $(FLOW_DIR)/6_4_hold_[0-9]*.spef'
+
+# ----------------------------------------------------------------------------
 #  Finishing and stream-out
 # ----------------------------------------------------------------------------
-finish: eco
-	@$(STAMP) finish --dir $(FLOW_DIR) --after eco \
+finish: eco_hold
+	@$(STAMP) finish --dir $(FLOW_DIR) --after eco_hold \
 	  --inputs flow/finish.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS VT_SWAP_ROUNDS VT_SWAP_MAX_PCT TREE_DOMAINS \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
@@ -196,4 +228,5 @@ $(eval $(call stage_reports,cts,5_cts.odb,placement,))
 $(eval $(call stage_reports,groute,6_1_groute.odb,global_routing,))
 $(eval $(call stage_reports,route,6_2_route.odb,extracted,6_2_route.spef))
 $(eval $(call stage_reports,eco,6_3_eco.odb,extracted,6_3_eco.spef))
+$(eval $(call stage_reports,eco_hold,6_4_hold.odb,extracted,6_4_hold.spef))
 $(eval $(call stage_reports,finish,6_final.odb,extracted,6_final.spef))
