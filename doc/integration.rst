@@ -19,8 +19,9 @@ whole die, so the chip routes no wire across the block.
 The ports and registers are given in the interface specification (Ink
 overlay compositor: interface specification, sections 1 and 5), and the
 behaviour in the specification (Ink overlay compositor: specification).
-Figures measured on the layout come from run 009, whose sign-off is still
-open.
+Figures measured on the layout come from run 010 (run 009's routed layout
+after the one-corner hold ECO), which `make signoff` signed off (SIGNOFF
+PASS) from a clean checkout of commit ac55131.
 
 2. Pins
 =======
@@ -142,8 +143,10 @@ SDC views carry the budgets against a register clock pin of the block's
 netlist chosen at the mean arrival, so they hold for that netlist only.
 
 Sign-off also bounds every register on a port path to 44.4 ps from the
-domain's mean clock arrival. In run 007 one clk_core port register lies
-47.0 ps from the mean at SS, which is open.
+domain's mean clock arrival; its clocks check passes on run 010's layout.
+The register nearest the mean differs by corner (in shift at FF it is
+u_axi_stage_east.skid_data[51]/CLK), and the written SDC names the one that
+the flow's timing of that view chose.
 
 6. Pass-through
 ===============
@@ -157,27 +160,27 @@ axie_rready reaches only the east stage, so no path runs from edge to
 edge inside one clock.
 
 Both edges take the clk_core budget of section 5, at most 400 ps and at
-least 0 ps outside. The worst slack at each edge in run 007 is listed below, measured
-in func120 with the hand-off netlist, SPEF and SDC.
+least 0 ps outside. The worst slack at each edge on run 010's layout is
+listed below, measured in func120 with the hand-off netlist, SPEF and SDC
+(`make views-open` writes the table to views_open/passthrough.rpt in the
+run folder; tests/views/edges.py).
 
 ===============================  ===========  ==========  ==========  ==========
 Ports                            Check        SS (ps)     TT (ps)     FF (ps)
 ===============================  ===========  ==========  ==========  ==========
-axiw_* inputs (west)             setup        -7.7        137.7       202.9
-                                 hold         66.1        39.6        18.5
-axiw_rready output (west)        setup        276.3       330.9       361.2
-                                 hold         156.5       106.9       79.7
-axie_* outputs (east)            setup        100.8       215.3       280.1
-                                 hold         112.9       74.3        53.2
-axie_rready input (east)         setup        12.6        134.7       199.9
-                                 hold         66.3        41.3        25.3
+axiw_* inputs (west)             setup        10.1        128.9       178.2
+                                 hold         100.8       63.6        37.8
+axiw_rready output (west)        setup        300.8       349.4       377.2
+                                 hold         130.2       88.1        64.3
+axie_* outputs (east)            setup        197.9       285.2       333.3
+                                 hold         92.0        60.4        42.1
+axie_rready input (east)         setup        20.8        137.0       201.7
+                                 hold         77.1        46.7        27.5
 ===============================  ===========  ==========  ==========  ==========
 
-The west inputs miss setup at SS on two endpoints of the west stage. The
-worst path, from axiw_rdata[231], passes five hold buffers (185 ps), and
-the early clock of its register arrives 55.8 ps before the mean arrival
-that the budget counts from. Until that is repaired the chip must deliver
-the west inputs within 392.3 ps at SS rather than 400 ps.
+Every edge meets its budget at every corner, so the chip may use the full
+400 ps at both edges. The west inputs have the least margin, 10.1 ps of
+setup at SS.
 
 7. Clock switching and test mode
 ================================
@@ -199,7 +202,7 @@ fixed, so the pixel latency is 6 clocks in both modes.
 
 The switching has been simulated with the kit's cell models (shortest
 pulse 1,417.2 ps against the 1,417.2 ps high phase of pix_hi) and on the
-routed netlist of run 009 with SDF delays at SS and FF. On the layout a
+routed netlist of run 010 with SDF delays at SS and FF. On the layout a
 switch adds no short pulse, but the clock cells delay a fall a few ps more
 than a rise, so the low phase of a 50% clock narrows along the tree: at a
 pixel register it is 1,383.9 ps at SS (1,399.2 at FF) against the 1,417.2 ps high phase of
@@ -266,9 +269,9 @@ M9       vertical    1.600        1.600         21.6        straps and supply pi
 The macros block M1 to M4 only. The M5 straps over them drop onto their M4
 supply rails.
 
-The static IR drop of run 007 is 1.24% of the supply on VDD and 1.22% on
-VSS (8.7 mV). It is an estimate from the power of the sign-off workload at
-TT (91.5 mW), in which every macro instance carries the power listed below
+The static IR drop of run 010 is 1.33% of the supply on VDD and 1.25% on
+VSS (9.3 mV). It is an estimate from the power of the sign-off workload at
+TT (94.4 mW), in which every macro instance carries the power listed below
 on top of its Liberty view's own, 30.0 mW in all.
 
 ====================  =====  ===============  ==========
@@ -323,5 +326,7 @@ connections.
 abstract in OpenROAD with the technology and macro LEFs, the stream in
 KLayout, both netlists in Yosys, each Liberty view and each SDC in
 OpenSTA, and the netlist with the SPEF and every mode's SDC in OpenSTA at
-each corner. It fails on a view that does not open, on a loaded net
-without parasitics and on an unconstrained endpoint.
+each corner, where it also tables the pass-through edges' worst slack
+(section 6). It fails on a view that does not open, on a loaded net
+without parasitics, on an unconstrained endpoint and on a pass-through
+edge without a slack at any corner.

@@ -104,3 +104,34 @@ foreach mode $::env(MODES) {
     set hold  [worst_slack $mode min [file join $work hold_${mode}_$::env(CORNER).rpt]]
     puts [format "RESULT %s %d %d %.1f %.1f" $mode $unannotated $dangling $setup $hold]
 }
+
+# ----------------------------------------------------------------------------
+#  Pass-through edges
+# ----------------------------------------------------------------------------
+# The worst setup and hold slack at each edge of the pass-through in the
+# first mode (doc/integration.rst section 6): the west stage's inputs and
+# its ready output, the east stage's outputs and its ready input.
+proc edge_slack { mode side selection } {
+    set paths [find_timing_paths -scenes $mode -path_delay $side -group_path_count 1 \
+                   -endpoint_path_count 1 -sort_by_slack {*}$selection]
+    if { [llength $paths] == 0 } {
+        error "no $side path [lindex $selection 0] the ports of $mode"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set mode [lindex $::env(MODES) 0]
+set edges [list \
+    west_inputs  -from [get_ports -quiet -filter "direction == input" axiw_*] \
+    west_ready   -to   [get_ports -quiet axiw_rready] \
+    east_outputs -to   [get_ports -quiet -filter "direction == output" axie_*] \
+    east_ready   -from [get_ports -quiet axie_rready]]
+foreach {name option ports} $edges {
+    if { [llength $ports] == 0 } {
+        error "no ports for the pass-through edge $name"
+    }
+    foreach side {max min} {
+        puts [format "EDGE %s %s %s %.1f" $mode $name $side \
+                  [edge_slack $mode $side [list $option $ports]]]
+    }
+}

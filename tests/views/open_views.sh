@@ -263,5 +263,17 @@ else
     done
 fi
 
+# ----------------------------------------------------------------------------
+#  Pass-through edges
+# ----------------------------------------------------------------------------
+# The EDGE lines of each corner's session, one row an edge and check, for
+# the hand-off notes (doc/integration.rst section 6).
+table="$work/passthrough.rpt"
+if python3 "$here/edges.py" "$work" $corners > "$table"; then
+    cat "$table"
+else
+    report FAIL "pass-through edges" "$(tail -n 1 "$table")"
+fi
+
 echo "views: $opened opened, $failed failed (logs in $work)"
 [ $failed -eq 0 ]
