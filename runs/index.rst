@@ -25,4 +25,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
 007    673a7e5 / c2c62c0           signoff   -7.7     -13.4   -38.5  0         0      109,552      007_first_signoff.rst
 008    673a7e5 / 8254f27           signoff   +0.2     0       -9.8   0         2      100,263      008_floorplan_trees.rst
 009    673a7e5 / a04a0ce           signoff   +1.0     0       -8.5   0         0      102,918      009_port_buffers_eco.rst
+010    673a7e5 / 0760f51           signoff   +1.1     0       +7.7   0         0      102,954      010_hold_eco.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========

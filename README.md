@@ -14,57 +14,57 @@ fabric's 256-bit read-data channel from its west edge to its east edge.
 
 ![floorplan with clock trunks](runs/floorplan.png)
 
-The floorplan above (runs/floorplan.png, `make picture`, run 009) shows the
+The floorplan above (runs/floorplan.png, `make picture`, run 010) shows the
 13 macros, the density of standard cells, the pass-through corridor between
 the bank rows and the clock trunks of each domain, from the root buffer at
-each clock port through the H-tree to the taps. The routed layout of run 009
+each clock port through the H-tree to the taps. The routed layout of run 010
 is runs/layout_routed.png.
 
-The design is not signed off. The RTL is frozen at commit 673a7e5 (run
-006), and run 009 has taken it to GDS with the flow of commit a04a0ce,
-routed ECO included: 86,114 cells synthesized, 102,918 placed and routed
-cells without fill, a 164.00 x 328.05 um die and a 159.68 x 323.73 um core
-at 55.2% utilization, and no routing violation. `make signoff` from a clean
-checkout of a04a0ce on that layout ran the full `signoff run` (which wrote
-runs/signoff.csv) and the layout simulations side by side in 37.8 minutes,
-and 4 of its 6 steps passed. The sign-off ended in SIGNOFF FAIL with 27
-checks passed and one item failed, hold in shift at FF on one scan_in path
-by 8.5 ps (runs/009_port_buffers_eco/verdict.txt), which is now in
-signoff/pending with its cause. Setup, slew, port buffers, clocks, DRC,
-LVS, routing, the RTL correspondence, gate-level simulation, power, IR
-drop, coverage and the mutants bar pass. The layout targets of tests/layout
-pass at SS, TT and FF in func120 and func60, and the scan shift, four-state
-and clock-mux simulations with cell models pass. The clock-mux simulation
-on the routed netlist fails by the cells' rise and fall asymmetry, a listed
-finding (Open items). The run's record is runs/009_port_buffers_eco.rst.
+The design is signed off. The RTL is frozen at commit 673a7e5 (run 006).
+Run 009 took it to GDS with the flow of commit a04a0ce, routed ECO
+included, and run 010 added the one-corner hold ECO of commit 0760f51 on
+that routed layout: 86,114 cells synthesized, 102,954 placed and routed
+cells without fill (taps and macros included), a 164.00 x 328.05 um die
+and a 159.68 x 323.73 um core at 55.2% utilization, and no routing
+violation. `make signoff` from a clean checkout of commit ac55131, with
+every stage up to date by content, ran the full `signoff run` (which wrote
+runs/signoff.csv) and the layout simulations side by side in 35.7 minutes.
+The sign-off ended in **SIGNOFF PASS** with 28 checks passed and nothing
+pending (runs/010_hold_eco/verdict.txt): setup +1.1 ps at SS, hold +7.7 ps
+at FF, no slew miss. The layout targets of tests/layout pass at SS, TT and
+FF in func120 and func60, and the scan shift, four-state and clock-mux
+simulations with cell models pass. The clock-mux simulation on the routed
+netlist fails by the cells' rise and fall asymmetry, a listed finding
+(Open items), so `make signoff` exits non-zero on that step alone. The
+run's record is runs/010_hold_eco.rst.
 
 The targets are listed below against the measured results, with the run and
 commit that each comes from.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Size | about 50,000 cells | 86,114 synthesized (LANES 8), 102,918 routed with taps, tree and repair cells | runs 001, 009 | over the plan, see runs/001 |
-| Setup at SS, func120 / func60 / shift | WNS >= 0 | met in every mode and corner (+1.0 ps at SS in func120) | `signoff` run 009 | met |
-| Hold at SS, TT and FF | >= 0 | met on every path but one: scan_in[14] to u_merge.pix1_q[4]/SI in shift at FF, -8.5 ps (1 of 26,255 endpoints) | `signoff` run 009 | open (one path in shift), signoff/pending |
-| Slew | Liberty's 320 ps | no pin over at SS, TT or FF | `signoff` run 009 | met |
-| Port buffers | a buffer between each port and logic | every port, pix_hi and pix_lo through a BUFx12f beside the pixel mux | `signoff` run 009 | met |
-| Uncertainty, port budgets, 700 ps crossing bound, port registers, clock tree | as the limits | sdc, constrained, exceptions and clocks pass | `signoff` run 009 | met |
-| Skew | 80 ps per domain, both pixel modes | clk_core 59.0, pixel 64.5, hclk 9.2 ps at SS (45.7, 51.2 and 6.8 at FF) | tests/layout, run 009 | met |
-| Insertion delay | 350 ps clk_core, 420 ps pixel | latest 333.2 and 390.1 ps at SS (pix_lo 392.2; means 299.9 and 366.8), 242.7 and 285.8 at FF | tests/layout, run 009 | met |
-| Gray line-count spread | within one core period (888.8 ps) | 123.5 ps at SS | tests/layout, run 009 | met |
-| SLVT share | at most 32% | 16.6% of routed standard cells | tests/layout, run 009 | met |
-| Static IR drop | 3% per rail | 1.33% on VDD, 1.25% on VSS (9.3 mV), estimate from the macros' specified power; 94.4 mW on the workload at TT | `signoff` run 009 | met |
-| Utilization, outline | 53%, 2:1 | 53.0% at floorplan, 55.2% routed; 164.00 x 328.05 um | runs 006, 009 | met |
+| Size | about 50,000 cells | 86,114 synthesized (LANES 8), 102,954 routed with taps, tree and repair cells | runs 001, 010 | over the plan, see runs/001 |
+| Setup at SS, func120 / func60 / shift | WNS >= 0 | met in every mode and corner (+1.1 ps at SS in func120) | `signoff` run 010 | met |
+| Hold at SS, TT and FF | >= 0 | met in every mode and corner (+7.7 ps at FF; run 009's shift miss on scan_in[14] now +10.7 ps) | `signoff` run 010 | met |
+| Slew | Liberty's 320 ps | no pin over at SS, TT or FF | `signoff` run 010 | met |
+| Port buffers | a buffer between each port and logic | every port, pix_hi and pix_lo through a BUFx12f beside the pixel mux | `signoff` run 010 | met |
+| Uncertainty, port budgets, 700 ps crossing bound, port registers, clock tree | as the limits | sdc, constrained, exceptions and clocks pass | `signoff` run 010 | met |
+| Skew | 80 ps per domain, both pixel modes | clk_core 59.0, pixel 64.5, hclk 9.2 ps at SS (45.7, 51.2 and 6.8 at FF) | tests/layout, run 010 | met |
+| Insertion delay | 350 ps clk_core, 420 ps pixel | latest 333.3 and 390.1 ps at SS (pix_lo 392.2; means 299.9 and 366.8), 242.7 and 285.8 at FF | tests/layout, run 010 | met |
+| Gray line-count spread | within one core period (888.8 ps) | 123.5 ps at SS | tests/layout, run 010 | met |
+| SLVT share | at most 32% | 16.6% of routed standard cells | tests/layout, run 010 | met |
+| Static IR drop | 3% per rail | 1.33% on VDD, 1.25% on VSS (9.3 mV), estimate from the macros' specified power; 94.4 mW on the workload at TT | `signoff` run 010 | met |
+| Utilization, outline | 53%, 2:1 | 53.0% at floorplan, 55.2% routed; 164.00 x 328.05 um | runs 006, 010 | met |
 | Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench, RTL 673a7e5 | met |
-| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 009 | met |
-| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 009 | met |
-| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF at SS and FF: no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,383.9 ps, clk_core register 421.0 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout, run 009 | met with cell models; missed on the layout by the cells' rise and fall asymmetry, listed in Open items |
-| Bench | BENCH PASS in every run | 12 of 12 runs (19 of 19 items) | `signoff` run 009 | met |
+| Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 010 | met |
+| Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 010 | met |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF at SS and FF: no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,383.9 ps, clk_core register 421.0 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout, run 010 | met with cell models; missed on the layout by the cells' rise and fall asymmetry, listed in Open items |
+| Bench | BENCH PASS in every run | 12 of 12 runs (19 of 19 items) | `signoff` run 010 | met |
 | Reset, four-state | no control output unknown after reset | 82 checks pass in func120 and func60 | tests/four_state | met |
-| Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 009 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | `signoff` run 009 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` run 009 | met |
-| Routing, LVS, DRC, RTL correspondence | SIGNOFF PASS | routing, LVS and DRC pass (50,039 markers in 16 rules that stock blocks also break, not judged; 113 of 561 windows); RTL correspondence passes (12,245 of 12,301 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | `signoff` run 009 | met |
+| Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 010 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | `signoff` run 010 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` run 010 | met |
+| Routing, LVS, DRC, RTL correspondence | SIGNOFF PASS | routing, LVS and DRC pass (50,039 markers in 16 rules that stock blocks also break, not judged; 113 of 561 windows); RTL correspondence passes (12,245 of 12,301 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | `signoff` run 010 | met |
 
 ## Documents
 
@@ -126,60 +126,61 @@ make signoff
 ```
 
 which builds the layout to GDS (`make gds`: clock trees, global and
-detailed routing, the routed ECO's two passes, threshold swaps, fill and
-stream-out), then runs side by side the full `signoff run`
-(SIGNOFF_ARGS=--record writes runs/signoff.csv), the layout targets of tests/layout (skew,
-insertion delay and Gray spread at SS, TT and FF in func120 and func60,
-SLVT share, utilization), the scan shift simulation on the routed database,
-the four-state reset simulation, the clock-mux switching simulation with
-cell models and the same on the routed netlist with SDF delays at SS and FF
-(tests/clock_mux_layout). From a clean checkout the layout takes about four
-hours at 8 threads, one and a half of them in the routed ECO, and the
+detailed routing, the routed ECO's two passes, the hold ECO at one corner
+a session, threshold swaps, fill and stream-out), then runs side by side
+the full `signoff run` (SIGNOFF_ARGS=--record writes runs/signoff.csv),
+the layout targets of tests/layout (skew, insertion delay and Gray spread
+at SS, TT and FF in func120 and func60, SLVT share, utilization), the scan
+shift simulation on the routed database, the four-state reset simulation,
+the clock-mux switching simulation with cell models and the same on the
+routed netlist with SDF delays at SS and FF (tests/clock_mux_layout). From
+a clean checkout the layout takes about four hours at 8 threads, one and a
+half of them in the routed ECO and 20 minutes in the hold ECO, and the
 checks after it about 40 minutes. FLOW_DIR names the run folder, and
-SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off run at the same one. `make views` writes the hand-off views (GDS,
-LEF, Liberty at SS, TT and FF, the netlist with and without physical cells,
-SPEF and the SDC of each mode) into $(FLOW_DIR)/views, and `make
-views-open` opens each in the tool that consumes it (tests/views). `make
-picture` draws runs/floorplan.png.
+SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off run at the same one.
+`make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, the netlist with and without physical cells, SPEF and the SDC of each
+mode) into $(FLOW_DIR)/views, and `make views-open` opens each in the tool
+that consumes it and tables the pass-through edges' slack (tests/views).
+`make picture` draws runs/floorplan.png.
 
 Other targets: `make bench` (the bench's runs outside the sign-off tool),
 `make synth`, `make floorplan`, `make place`, `make check-floorplan`,
 `make tree`, `make cts`, `make groute`, `make route`, `make eco`,
-`make finish`, `make layout-checks`, `make mux-layout`. Stages restart from
-the first one whose inputs changed by content. Thread count is pinned by
-`THREADS` (default 8).
+`make eco_hold`, `make finish`, `make layout-checks`, `make mux-layout`.
+Stages restart from the first one whose inputs changed by content. Thread
+count is pinned by `THREADS` (default 8); run every target of a run folder
+at the thread count that built it, since the commands of the clock-tree
+and ECO stages carry it and a different count reruns them.
 
 ## Open items
 
-- Hold in shift at FF: one path, scan_in[14] to u_merge.pix1_q[4]/SI,
-  misses by 8.5 ps in run 009. The port budgets count from the register
-  nearest the mean clock arrival, and the flow chooses that register while
-  it reads the constraints, with scan_en still held and no parasitics
-  loaded. In shift it therefore counts from u_fetch.tile_data[115]/CLK
-  (349.0 ps at FF) where sign-off counts from
-  u_axi_stage_east.skid_data[51]/CLK (327.4 ps), and read this path as
-  +8.1 ps. The hand-off SDC already makes sign-off's choice (flow/views.tcl);
-  the flow's own shift timing must do the same before the next repair.
-- A shift pass of the routed ECO was tried and stopped: its three-corner
-  session read 590 hold misses at FF where a one-corner reading of the same
-  database read none, and its routing had not converged after 25 minutes
-  (55,228 violations). Shift hold is repaired at global route only.
+Nothing is pending in signoff/pending. These items stay open or listed:
+
+- Clock-mux switching on the routed netlist with SDF delays: every pulse
+  keeps its edges across a switch, but the clock cells delay a fall more
+  than a rise, so a 50% input comes out narrower in one phase, by 23 to
+  33 ps at the leaves at SS (pixel leaf low phase 1,383.9 ps against 1,417.2 ps at SS, core leaf
+  421.0 ps against 444.4 ps; run 010). The measure is kept and this stands
+  as a miss; `make signoff` exits non-zero on this step.
+- The hold ECO (flow/eco_hold.tcl) repairs shift at FF only, and reads the
+  ECO's database 4.8 ps lower than sign-off reads the final layout on the
+  worst path, so with its 6 ps margin it buffered 35 input paths where
+  sign-off had one miss (runs/010_hold_eco.rst). The other modes and
+  corners have at least 7.7 ps of hold by sign-off.
+- The three-corner ECO passes choose the port budgets' reference register
+  over all corners at once, and a shift pass there read 590 hold misses at
+  FF that a one-corner reading did not see (run 009); shift hold is
+  therefore repaired at global route and in the one-corner hold ECO only.
 - The fanout bound of the global-route repair (40) split 298 nets with
   small buffers, cost about 330 ps of setup before repair, and left 281
   scan_en pins over the slew limit, which the routed ECO repaired. It is
-  kept because the signed layout comes from it, and should be dropped in
-  the next full run.
-- Clock-mux switching on the routed netlist with SDF delays: every pulse
-  keeps its edges across a switch, but the clock cells delay a fall more
-  than a rise, so a 50% input comes out a few ps narrower in one phase
-  (pixel leaf low phase 1,383.9 ps against 1,417.2 ps at SS, core leaf
-  421.0 ps against 444.4 ps). The measure is kept and this stands as a
-  miss.
-- The second pass of run 009's routed ECO was run by hand with the stage's
-  own command, after a shift pass had been stopped, and the stage's stamp
-  was written for the committed inputs afterwards
-  (runs/009_port_buffers_eco.rst). A full `make` from synthesis has not been
-  run on commit a04a0ce.
+  kept because the signed layout comes from it; dropping it reruns every
+  stage from global route.
+- A full `make` from synthesis has not been run on flow 0760f51. The
+  stages up to the routed ECO are run 009's, whose second ECO pass was run
+  by hand with the stage's own command and whose stamp was written for the
+  committed inputs afterwards (runs/009_port_buffers_eco.rst).
 - The bench catches 26 of the 30 drawn mutants (the bar). Survivors 5, 11,
   12 and 23 change no output by the reasoning in
   runs/009_port_buffers_eco.rst; the tool's proof left them undecided.
@@ -195,5 +196,25 @@ the first one whose inputs changed by content. Thread count is pinned by
 
 ## Release 1.0
 
-Not released. `signoff run --release` needs a run with nothing open, and
-run 009 still misses hold on one shift path (Open items).
+Release 1.0 is commit ac55131 (RTL 673a7e5, flow 0760f51) with run 010's
+layout. From a clean checkout of that commit, `make signoff` ended in
+SIGNOFF PASS (28 checks passed, nothing pending), and `signoff run
+signoff/ink_compositor.toml --release -D flow=build/run009e` then applied
+the release bars and ended in SIGNOFF PASS with 29 checks passed, the
+recorded figures of runs/signoff.csv included
+(runs/010_hold_eco/release.txt). The GDS it judged has sha256
+df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050; `make
+views` writes the hand-off views from the same layout, and `make
+views-open` opened 19 of 19.
+
+Closed in this release: setup, hold, slew, port buffers, clock trees and
+port registers, constraints and exceptions, DRC, LVS, routing, RTL
+correspondence, gate-level simulation, power and IR drop, coverage and
+mutants by sign-off; skew, insertion delay, Gray spread, SLVT share and
+utilization by tests/layout; scan shift, four-state reset and clock-mux
+switching with cell models by their simulations.
+
+Open: the clock-mux simulation on the routed netlist, which the cells'
+rise and fall asymmetry fails (the low phase at the leaves is 23 to 33 ps
+short at SS), and the other items
+listed under Open items, none of which sign-off judges.
