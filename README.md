@@ -196,15 +196,18 @@ Nothing is pending in signoff/pending. These items stay open or listed:
 
 ## Release 1.0
 
-Release 1.0 is commit ac55131 (RTL 673a7e5, flow 0760f51) with run 010's
-layout. From a clean checkout of that commit, `make signoff` ended in
-SIGNOFF PASS (28 checks passed, nothing pending), and `signoff run
-signoff/ink_compositor.toml --release -D flow=build/run009e` then applied
-the release bars and ended in SIGNOFF PASS with 29 checks passed, the
-recorded figures of runs/signoff.csv included
-(runs/010_hold_eco/release.txt). The GDS it judged has sha256
-df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050; `make
-views` writes the hand-off views from the same layout, and `make
+Release 1.0 is commit 3f3bc91 (RTL 673a7e5, flow 0760f51) with run 010's
+layout, tagged release-1.0. From a clean checkout of ac55131, whose design,
+flow and constraints 3f3bc91 keeps, `make signoff` ended in SIGNOFF PASS
+(28 checks passed, nothing pending) and recorded its figures in
+runs/signoff.csv. From a clean checkout of 3f3bc91, which holds that
+record, `signoff run signoff/ink_compositor.toml --release -D
+flow=build/run009e` applied the release bars and ended in SIGNOFF PASS
+with 29 checks passed, the 19 recorded figures matching
+(runs/010_hold_eco/release.txt). A first release run at ac55131 had
+compared against run 009's record and also passed. The GDS judged has
+sha256 df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050;
+`make views` writes the hand-off views from the same layout, and `make
 views-open` opened 19 of 19.
 
 Closed in this release: setup, hold, slew, port buffers, clock trees and
