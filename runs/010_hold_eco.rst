@@ -119,6 +119,29 @@ The layout pictures runs/floorplan.png and runs/layout_routed.png are
 drawn from this run's final database; the 36 buffers do not show at their
 scale.
 
+Release
+=======
+
+``signoff run signoff/ink_compositor.toml --release -D flow=build/run009e``
+from a clean checkout of 3f3bc91, which holds the figures that ``make
+signoff`` recorded at ac55131, ended in SIGNOFF PASS with 29 checks
+passed, the 19 recorded figures matching (010_hold_eco/release.txt). That
+commit is release 1.0.
+
+Reproduction
+============
+
+Run 009's second ECO pass had been run by hand with the stage's command.
+The run folder was copied to build/run010r, where the ECO stage's command
+differs by its folder name, so ``make gds FLOW_DIR=build/run010r
+THREADS=8`` ran the routed ECO (both passes), eco_hold, finish and
+stream-out again by the committed commands of flow 0760f51. Its passes
+printed the same figures (setup -67.0 to +1.8 ps and 267 cells, then
++1.1 ps and 28 cells; eco_hold -13.3 to +5.8 ps, 36 cells), and
+6_3_eco.odb, 6_4_hold.odb and 6_final.odb are byte for byte those of
+build/run009e. The two GDS files differ in 1,200 bytes, all of them in the
+date fields of the library and structure headers.
+
 What failed or was not checked
 ==============================
 
@@ -139,6 +162,7 @@ What failed or was not checked
 * The fanout bound of the global-route repair, which run 009 found
   harmful, is still in the flow: dropping it reruns every stage from global
   route, about three hours, which this run did not do.
-* A full ``make`` from synthesis has not been run on this flow; the
-  stages before eco_hold are run 009's, and the second ECO pass of run 009
-  was run by hand with the stage's command (runs/009_port_buffers_eco.rst).
+* A full ``make`` from synthesis in one go, from an empty build folder,
+  has not been run on this flow. The stages up to detailed routing are run
+  009's, each made by its committed command, and the stages after it were
+  reproduced as above.

@@ -115,9 +115,10 @@ also fail on bounds one cycle short); once placement has passed, `signoff
 run --early` on the placed database, the scan shift simulation, the
 floorplan and scan check and the placement timing reports. `.ci/run`
 installs what it needs and runs it with an empty HOME. On a clean checkout
-it took 26.8 minutes at commit a8b5af4 (9 of 9 steps passed) while a
-sign-off run shared the machine, and 22.9 minutes alone at a3debe3; the
-flow through placement takes about 18 to 24 of them.
+it took 24.9 minutes at commit 1ef23bb (9 of 9 steps passed) while a
+routed ECO at 8 threads shared the machine, and 22.9 minutes alone at
+a3debe3; the flow through placement takes about 18 to 22 of them, which
+is why CI stays above its 20-minute aim.
 
 The routed layout and its sign-off come from
 
@@ -177,10 +178,13 @@ Nothing is pending in signoff/pending. These items stay open or listed:
   scan_en pins over the slew limit, which the routed ECO repaired. It is
   kept because the signed layout comes from it; dropping it reruns every
   stage from global route.
-- A full `make` from synthesis has not been run on flow 0760f51. The
-  stages up to the routed ECO are run 009's, whose second ECO pass was run
-  by hand with the stage's own command and whose stamp was written for the
-  committed inputs afterwards (runs/009_port_buffers_eco.rst).
+- A full `make` from synthesis in one go, from an empty build folder, has
+  not been run on flow 0760f51. The stages up to detailed routing are run
+  009's, each made by its committed command. The routed ECO, whose second
+  pass run 009 ran by hand, and the stages after it were run again by the
+  committed commands in a copy of the run folder and gave byte-identical
+  databases and a GDS that differs only in its date fields
+  (runs/010_hold_eco.rst, Reproduction).
 - The bench catches 26 of the 30 drawn mutants (the bar). Survivors 5, 11,
   12 and 23 change no output by the reasoning in
   runs/009_port_buffers_eco.rst; the tool's proof left them undecided.
