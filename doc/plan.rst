@@ -36,7 +36,24 @@ Pool                          64 tile slots in eight 256x128 banks
 Lanes (``LANES``)             8, set from the trial synthesis (16 is legal)
 Queue                         16 entries in flip-flops
 Pixel pipeline                two 30-bit RGB pixels a clock, 6 clocks
+Size                          about 87,000 cells (corrected from about
+                              50,000 after trial synthesis)
 ============================  ==========================================
+
+The requirements estimate the block at about 50,000 cells (Requirements:
+ink overlay compositor, first paragraph) with 16 lanes, and accept 8 to
+24 lanes after trial synthesis. Trial synthesis gave 112,669 cells at
+LANES 16 and 87,442 at LANES 8 (runs/001_trial_synthesis.rst). LANES is
+therefore 8, the least lane count that the requirements accept (a lane
+count must divide the 32-pixel tile, so 8 and 16 are the only accepted
+values, section 4.5), and the planned size is
+corrected to about 87,000 cells. The units are larger than the first
+estimate because the requirements fix their storage and widths (the
+16-entry queue of 87-bit entries with its compare registers, eight 128-bit
+write-back registers and four bank muxes in the read-modify-write unit,
+four copies of the palette, six 10-bit multiply-accumulates in the blend);
+no unit was shrunk or padded to approach either figure. The frozen RTL
+(673a7e5) synthesizes to 86,114 cells.
 
 2. Clocks, modes and resets
 ===========================

@@ -20,7 +20,13 @@ the bank rows and the clock trunks of each domain, from the root buffer at
 each clock port through the H-tree to the taps. The routed layout of run 010
 is runs/layout_routed.png.
 
-The design is signed off. The RTL is frozen at commit 673a7e5 (run 006).
+Sign-off passes, but the design is not signed off: the clock-mux
+simulation on the routed netlist (tests/clock_mux_layout), one of the
+project's own scripts, fails by duty-cycle distortion, with the pixel
+leaf's low phase 1,383.9 ps against the 1,417.2 ps limit and the core
+leaf's 421.0 ps against 444.4 ps at SS (run 010). The item stands in
+signoff/pending under the project's own key `clock_mux_layout`. The RTL
+is frozen at commit 673a7e5 (run 006).
 Run 009 took it to GDS with the flow of commit a04a0ce, routed ECO
 included, and run 010 added the one-corner hold ECO of commit 0760f51 on
 that routed layout: 86,114 cells synthesized, 102,954 placed and routed
@@ -34,16 +40,16 @@ pending (runs/010_hold_eco/verdict.txt): setup +1.1 ps at SS, hold +7.7 ps
 at FF, no slew miss. The layout targets of tests/layout pass at SS, TT and
 FF in func120 and func60, and the scan shift, four-state and clock-mux
 simulations with cell models pass. The clock-mux simulation on the routed
-netlist fails by the cells' rise and fall asymmetry, a listed finding
-(Open items), so `make signoff` exits non-zero on that step alone. The
-run's record is runs/010_hold_eco.rst.
+netlist fails by the cells' rise and fall asymmetry (Open items), so
+`make signoff` exits non-zero on that step alone. The run's record is
+runs/010_hold_eco.rst.
 
 The targets are listed below against the measured results, with the run and
 commit that each comes from.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Size | about 50,000 cells | 86,114 synthesized (LANES 8), 102,954 routed with taps, tree and repair cells | runs 001, 010 | over the plan, see runs/001 |
+| Size | about 50,000 cells in the requirements' estimate; corrected to about 87,000 after trial synthesis at LANES 8, the least lane count the requirements accept (doc/plan.rst, section 1) | 86,114 synthesized (LANES 8), 102,954 routed with taps, tree and repair cells | runs 001, 010 | as corrected; 1.72 times the first estimate |
 | Setup at SS, func120 / func60 / shift | WNS >= 0 | met in every mode and corner (+1.1 ps at SS in func120) | `signoff` run 010 | met |
 | Hold at SS, TT and FF | >= 0 | met in every mode and corner (+7.7 ps at FF; run 009's shift miss on scan_in[14] now +10.7 ps) | `signoff` run 010 | met |
 | Slew | Liberty's 320 ps | no pin over at SS, TT or FF | `signoff` run 010 | met |
@@ -58,7 +64,7 @@ commit that each comes from.
 | Pixel latency | at most 7, equal in both modes | 6 pixel clocks in func120 and func60 | bench, RTL 673a7e5 | met |
 | Queue insertion | one segment a cycle | insert_rate_pct 100 | bench run workload, `signoff` run 010 | met |
 | Pixel rate | no stall | pixel_rate_pct 100 | bench run workload, `signoff` run 010 | met |
-| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF at SS and FF: no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,383.9 ps, clk_core register 421.0 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout, run 010 | met with cell models; missed on the layout by the cells' rise and fall asymmetry, listed in Open items |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | with cell models: 9 checks pass (1417.2 ps against 1417.2 ps); on the routed netlist with SDF at SS and FF: no short pulse from a switch, but the low phase narrows along the tree (pixel register 1,383.9 ps, clk_core register 421.0 ps against 444.4 ps at SS) | tests/clock_mux, tests/clock_mux_layout, run 010 | met with cell models; missed on the layout by the cells' rise and fall asymmetry, in signoff/pending as `clock_mux_layout` |
 | Bench | BENCH PASS in every run | 12 of 12 runs (19 of 19 items) | `signoff` run 010 | met |
 | Reset, four-state | no control output unknown after reset | 82 checks pass in func120 and func60 | tests/four_state | met |
 | Scan shift | every chain shifts | 16 of 16 chains on the routed database, with data inputs changing every cycle | tests/scan_shift, run 010 | met |
@@ -134,10 +140,13 @@ the layout targets of tests/layout (skew, insertion delay and Gray spread
 at SS, TT and FF in func120 and func60, SLVT share, utilization), the scan
 shift simulation on the routed database, the four-state reset simulation,
 the clock-mux switching simulation with cell models and the same on the
-routed netlist with SDF delays at SS and FF (tests/clock_mux_layout). From
-a clean checkout the layout takes about four hours at 8 threads, one and a
-half of them in the routed ECO and 20 minutes in the hold ECO, and the
-checks after it about 40 minutes. FLOW_DIR names the run folder, and
+routed netlist with SDF delays at SS and FF (tests/clock_mux_layout). The
+stages of runs 009 and 010 that were timed at 8 threads took: detailed
+routing 29.5 minutes, the routed ECO's two passes 44.4 and 41.3 minutes of
+routing after their repairs, the hold ECO 19.2 minutes, and the checks
+after the layout 35.7 minutes side by side. A whole `make signoff` from an
+empty build folder has not been timed by this project; the stages above
+say it takes well over four hours. FLOW_DIR names the run folder, and
 SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off run at the same one.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and
 FF, the netlist with and without physical cells, SPEF and the SDC of each
@@ -156,14 +165,17 @@ and ECO stages carry it and a different count reruns them.
 
 ## Open items
 
-Nothing is pending in signoff/pending. These items stay open or listed:
+signoff/pending holds one row, `clock_mux_layout`, a key of the
+project's own. These items stay open or listed:
 
-- Clock-mux switching on the routed netlist with SDF delays: every pulse
-  keeps its edges across a switch, but the clock cells delay a fall more
-  than a rise, so a 50% input comes out narrower in one phase, by 23 to
-  33 ps at the leaves at SS (pixel leaf low phase 1,383.9 ps against 1,417.2 ps at SS, core leaf
-  421.0 ps against 444.4 ps; run 010). The measure is kept and this stands
-  as a miss; `make signoff` exits non-zero on this step.
+- Clock-mux switching on the routed netlist with SDF delays (the
+  `clock_mux_layout` row): every pulse keeps its edges across a switch,
+  but the clock cells delay a fall more than a rise, so a 50% input comes
+  out narrower in one phase, by 23 to 33 ps at the leaves at SS (pixel
+  leaf low phase 1,383.9 ps against 1,417.2 ps, core leaf 421.0 ps against
+  444.4 ps; run 010). The measure is kept and this stands as a miss, so
+  the design is not signed off on it; `make signoff` exits non-zero on
+  this step.
 - The hold ECO (flow/eco_hold.tcl) repairs shift at FF only, and reads the
   ECO's database 4.8 ps lower than sign-off reads the final layout on the
   worst path, so with its 6 ps margin it buffered 35 input paths where
@@ -188,8 +200,10 @@ Nothing is pending in signoff/pending. These items stay open or listed:
 - The bench catches 26 of the 30 drawn mutants (the bar). Survivors 5, 11,
   12 and 23 change no output by the reasoning in
   runs/009_port_buffers_eco.rst; the tool's proof left them undecided.
-- The synthesized design has 86,114 cells, 1.72 times the planned 50,000,
-  with LANES at 8 (runs/001_trial_synthesis.rst).
+- The synthesized design has 86,114 cells, 1.72 times the requirements'
+  first estimate of about 50,000; the plan's size was corrected to about
+  87,000 cells after trial synthesis at LANES 8, the least lane count the
+  requirements accept (runs/001_trial_synthesis.rst, doc/plan.rst).
 - The router's own checker marks 361 places on the final layout (387 in
   run 007). On run 007 they were examined: each lies within 50 nm of a
   boundary of the checker's own tiles, the same places are marked before
@@ -201,7 +215,7 @@ Nothing is pending in signoff/pending. These items stay open or listed:
 ## Release 1.0
 
 Release 1.0 is commit 3f3bc91 (RTL 673a7e5, flow 0760f51) with run 010's
-layout, tagged release-1.0. From a clean checkout of ac55131, whose design,
+layout. From a clean checkout of ac55131, whose design,
 flow and constraints 3f3bc91 keeps, `make signoff` ended in SIGNOFF PASS
 (28 checks passed, nothing pending) and recorded its figures in
 runs/signoff.csv. From a clean checkout of 3f3bc91, which holds that
