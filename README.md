@@ -222,7 +222,13 @@ runs/signoff.csv. From a clean checkout of 3f3bc91, which holds that
 record, `signoff run signoff/ink_compositor.toml --release -D
 flow=build/run009e` applied the release bars and ended in SIGNOFF PASS
 with 29 checks passed, the 19 recorded figures matching
-(runs/010_hold_eco/release.txt). A first release run at ac55131 had
+(runs/010_hold_eco/release.txt). With the `clock_mux_layout` row in
+signoff/pending, the same release run from a clean checkout of 489d674
+again ended in SIGNOFF PASS with 29 checks passed, the 19 figures matching
+and the release flag set (runs/010_hold_eco/release_pending_row.txt). The
+tool judges only rows whose keys name its own checks, so a row with the
+project's own key neither blocks the release nor appears in its report;
+the item is held open by this README and by signoff/pending. A first release run at ac55131 had
 compared against run 009's record and also passed. The GDS judged has
 sha256 df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050;
 `make views` writes the hand-off views from the same layout, and `make
