@@ -67,6 +67,7 @@ global_place: scan
 	  --inputs flow/global_place.tcl $(TIMING_TCL) $(SDC_DIR)/$(MAIN_MODE).sdc $(wildcard $(SDC_DIR)/*.tcl) \
 	  --env MAIN_MODE PLACE_DONT_USE PLACE_DENSITY PLACE_PAD SIGNAL_LAYERS CLOCK_LAYERS \
 	        SYNTH_TIEHI SYNTH_TIELO TREE_DOMAINS CLOCK_PORT_BUFFERS CLOCK_PORT_BUFFER_CELL \
+	        CLOCK_MUX_SLVT_STAGE \
 	  --outputs $(FLOW_DIR)/4_1_global.odb \
 	  -- $(OPENROAD) flow/global_place.tcl
 

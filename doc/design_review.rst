@@ -74,3 +74,36 @@ C5    The pixel merge cannot tell that a line-buffer half was      medium    A f
 C6    At the end of vertical blanking, top rows of the next frame  medium    The margin is also applied from the next frame's    bench queue (segment for rows 0 to
       are drawn without the margin and line 0 tears.                         line 0 in the last lines of a frame (section 5.2).  63 in the last blanking line)
 ====  ==========================================================  ========  ==================================================  ====================================
+
+3. Clock duty cycle
+===================
+
+A review of the plan to reduce the duty-cycle distortion of the clock muxes
+and trees (specification, section 13.2) worked cases through it against the
+routed SDF of run 010. Its findings are listed below. Run 011 holds the
+three attempts and their figures.
+
+====  ==========================================================  ========  ==================================================  ====================================
+#     Failing case                                                Severity  Fix                                                 Covered by
+====  ==========================================================  ========  ==================================================  ====================================
+D1    With a 50% input the mode-switch measure passes only at     high      The measure, its limits and nodes stay. The item    run 011 (figures of every attempt at
+      exactly zero distortion. The core test mux misses by 0.12             stays listed with its best figure at every node,    every node)
+      ps at SS and the pixel test mux by 0.09 ps at FF, with no             and each attempt has a stated goal.
+      tree before either.
+D2    The first pixel H-tree stage after the long trunk gives     high      The trunk is split by repeaters first, and the      run 011, attempt 1's simulation
+      about -10 ps at SS, and an inverter at that slew gives                predictions use each stage's measured slew.
+      about +11 ps, so polarity alone leaves 8 to 10 ps.
+D3    Gated and free sinks share taps. A one-for-one inverter     high      Leaf buffers and clock gates are kept, and every    run 011, attempt 2's simulation and
+      swap gives the core's free registers an odd inversion                 path passes an even number of inverters above the   tests/layout; gated-register nodes
+      count and inverts the pixel and bus gates' clock, and the             taps. A register behind a clock gate is measured    in tests/clock_mux_layout
+      gated leaf is never measured.                                         in the core and pixel domains (the bus domain has
+                                                                            no clock gate).
+D4    The mux cells are RTL instances swapped to SLVT at finish,  medium    Inverting pairs in the mux, and the clock path's    run 011, attempt 3's simulation
+      after the tree stage (OR2x2 pin A: -6.4 ps in RVT, -1.4 ps            cells at the ports swapped to SLVT where placement
+      in SLVT at SS), so a tree-stage judgement sees other                  fixes them, before the tree. The RTL keeps RVT
+      cells.                                                                names because the kit's simulation models are RVT
+                                                                            only. Attempt 3 is judged from synthesis.
+D5    Insertion at the tree stage differs from the routed         medium    Insertion and skew are judged by the offsets from   run 011 (tree-stage reference); the
+      figure, and a hold session at FF cannot see setup at SS,              run 010's tree stage to its routed layout. Setup    rebuild's stage reports and sign-off
+      which sign-off reads at +1.1 ps.                                      at SS is read after each hold session.
+====  ==========================================================  ========  ==================================================  ====================================

@@ -649,7 +649,8 @@ non-default rule of twice the spacing on M5 to M7 and twice the width on M7.
 M2 to M5 take rectangles only, and the rules bar an even multiple of the
 minimum width across M6, so those layers keep the minimum width. The tree
 cells are SLVT (BUFx24 in the H-tree, BUFx16f at the taps, BUFx10 and ICGx4
-at the leaves), which adds about 700 cells to the SLVT share. pix_hi and
+at the leaves, and since release 1.0 two CKINVDCx12 on every path, section
+13.2), which adds about 700 cells to the SLVT share. pix_hi and
 pix_lo each drive a BUFx12f buffer beside the glitch-free mux, so that the
 mux synchronizers sit behind a tree cell, and the combinational cells of
 the muxes at the ports, which the RTL instantiates in RVT, are swapped to
@@ -683,6 +684,113 @@ registers that load them, while the rest of the domain stands along the
 south edge. A placement band for the pixel registers at the south edge was
 tried and dropped: the placer kept every other cell out of the band, and
 the wire length rose by 44%.
+
+13.2 Clock duty cycle
+---------------------
+
+Every clock port carries a 50% clock, and every register and clock gate
+must see a high and a low phase no shorter than the input's. Each cell on
+the way delays one edge more than the other, and the differences add up
+along the path. The table below gives each stage's delay of the edge that
+the clock's rising edge launches (R) less that of the edge that its falling
+edge launches (F), with the wire that it drives, from the annotated SDF of
+run 010's routed layout at SS, with the sums at FF (tests/clock_mux_layout,
+stage_table.txt). A negative sum shortens the low phase at the register.
+At FF the first pixel H-tree stage still gives -9.3 ps, from the same
+slew, while the other buffer stages give 0 to -3.3 ps, the more the higher
+their input slew.
+
+================================  ===============  ==================  ============
+Stage (cell)                      pixel leaf ps    core leaf ps        bus leaf ps
+================================  ===============  ==================  ============
+port buffer (BUFx12f), 20 ps      -1.7             --                  --
+mux gate and merge (AND2, OR2)    -1.9, -2.8       --                  --
+test mux (AO22x2)                 +0.5             0.0                 0.0
+root (BUFx24)                     -2.1             -2.6                -2.8
+first H-tree stage, its slew      -10.5, 141 ps    -5.0, 61 ps         -3.0, 22 ps
+other H-tree stages               -5.2, -4.0       -4.6, -3.9, -2.9    -2.8, -2.8
+tap (BUFx16f)                     -3.8             -2.6                -2.2
+leaf buffer (BUFx10)              -2.0             -1.9                -1.9
+sum at the register               -33.2            -23.4               -15.4
+sum at FF                         -18.0            -10.2               -1.3
+================================  ===============  ==================  ============
+
+Every buffer stage gives -2 to -5 ps, and the first pixel H-tree stage gives
+-10.5 ps, because the 194 um trunk from the root beside the port to the
+centre of the pixel sinks reaches it with a 141 ps slew. An inverter delays
+its rising output more than its falling one by 2.5 ps at a 20 ps slew,
+4 to 5 ps at 50 ps and 12 ps at 140 ps (CKINVDCx16 at SS, Liberty tables),
+so in a chain of inverters the error changes sign from stage to stage and
+cancels where neighbouring stages see similar slews and loads.
+
+Three changes were judged at the clock-tree stage, each on its own, from
+run 010's placement or, for the muxes, from synthesis, with the stage's
+placement parasitics and the same simulation. Their predictions, made from
+the table and the Liberty figures before the runs, are given below.
+
+1. Trunk repeaters: the trunk is split into equal parts of at most 65 um
+   (two repeaters on the pixel trunk, one on the core trunk, none on the
+   bus trunk). With BUFx24 repeaters the first pixel H-tree stage is
+   expected to fall from -10.5 to about -4 ps, but each repeater adds about
+   -3 ps, so the pixel leaf stays near -33 ps and the core leaf worsens by
+   about 2 ps. The goal is the slew, under 65 ps at every H-tree input; the
+   change serves the next one.
+2. Inverting tree: root, H-tree and taps as inverters (CKINVDCx16, CKINVDCx8
+   at the taps), with the leaf buffers and clock gates kept, so that every
+   register and clock gate keeps the clock's polarity and the leaf
+   clusters, and with them the skew, stay as they are. Where the tree below
+   the root inverts an odd number of times (pixel and bus, four stages),
+   the root stays a BUFx24. Predicted: pixel leaf about -15 ps (the first
+   H-tree inverter still sees the long trunk), core leaf within 3 ps of
+   zero, bus leaf about -5 ps.
+3. Muxes: the glitch-free mux's gates and merge as NAND2 into NAND2 and the
+   pixel port buffer as an inverter pair, with the cells of the clock path
+   at the ports in SLVT from placement on, so that the tree stage sees the
+   cells that are signed off. The test muxes stay AO22x2, whose two edges
+   already differ by under 0.5 ps. Predicted: pixel mux output from -6.0
+   to about -1 ps, pixel leaf about -28 ps.
+
+The inverting tree of change 2 loaded the H-tree with inverter inputs of
+9.5 fF and raised its slews, so a second form (2b) was built and predicted
+before it ran: two CKINVDCx20 on every path, at the root and at one H-tree
+level chosen per domain from the table, with the rest in buffers (pixel
+leaf about -7 ps, core leaf about +4 ps, bus leaf about +1 ps). The buffers
+between the two inverters carry the clock inverted, so they add the
+opposite error. The combinations that followed, and their predictions, are
+recorded in run 011.
+
+The tree that the flow builds since release 1.0 keeps every buffer and
+clock gate of release 1.0's tree and places two CKINVDCx12 inverters on
+every path from the test mux to a register, as listed below. The pixel
+trunk is split at its middle by the first inverter, so that the first
+H-tree stage no longer sees the long trunk's slew. Every register and clock
+gate keeps the clock's polarity.
+
+==========  ===========================================  ======================
+Domain      Inverters                                     Stages carried
+                                                          inverted
+==========  ===========================================  ======================
+clk_core    first and third H-tree levels                 second H-tree level
+pixel       trunk repeater (194 um trunk, halves of 97    first H-tree level
+            um), second H-tree level
+hclk        root, second H-tree level                     first H-tree level
+==========  ===========================================  ======================
+
+At the tree stage, from run 010's placement and before the mux cells'
+swap to SLVT, this tree was predicted at -19 ps at the pixel leaf, -5 ps
+at the core leaf and -2 ps at the bus leaf at SS, and read -19.0, -5.4 and
+-1.0 ps (run 011, run 8), against -41.5, -23.9 and -15.7 ps for release
+1.0's tree read the same way. The SLVT swap at finish takes a further
+6.3 ps off the pixel path. The mode-switch measure passes only at zero
+distortion, so the clock-mux simulation on the layout is expected to fail
+with this tree too, by about 13 ps at the pixel leaf where release 1.0's
+tree misses by 33 ps.
+
+Insertion and skew are judged at the tree stage by the offsets that run
+010 showed from its tree stage to its routed layout, read the same way:
+15.1 ps less insertion on clk_core, 56.1 ps less on the pixel tree (38.4 ps
+of it from the SLVT swap) and 20.1 ps more clk_core skew. Run 8 predicts
+344 ps of clk_core insertion, 389 ps on pix_hi and 61 ps of clk_core skew.
 
 14. Test
 ========

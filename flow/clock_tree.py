@@ -58,6 +58,19 @@ tap_cell = master(env["TREE_TAP_CELL"])
 htree_cell = master(env["TREE_HTREE_CELL"])
 root_cell = master(env["TREE_ROOT_CELL"])
 gate_cell = master(env["TREE_GATE_CELL"])
+root_buffer_cell = master(env["TREE_ROOT_BUFFER_CELL"])
+repeat_cell = master(env["TREE_REPEAT_CELL"])
+repeat_step = float(env["TREE_REPEAT_UM"]) * dbu
+inverter_cell = master(env["TREE_INVERTER_CELL"])
+tap_inverter_cell = master(env["TREE_TAP_INVERTER_CELL"])
+
+# Tree levels built as inverters, by domain: "core_clk:root,htree1". Two
+# inverters on every path turn the stages between them to the other clock
+# edge, so that their rise and fall delays offset those of the rest.
+inverted_levels = {}
+for entry in env["TREE_INVERT"].split():
+    name, _, levels = entry.partition(":")
+    inverted_levels[name] = set(levels.split(","))
 
 core = block.getCoreArea()
 
@@ -116,6 +129,10 @@ def new_buffer(cell, prefix, point, input_net):
     return inst, output
 
 
+def inverting(cell):
+    return cell.getName().startswith(("INV", "CKINV"))
+
+
 def leaves_of(sinks, prefix):
     # one leaf buffer for each cluster of sinks, its input left open
     nodes = []
@@ -146,6 +163,24 @@ def drive(nodes, cell, prefix, point=None):
         iterm.connect(output)
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0, inst.findITerm("A"))
+
+
+# Inverting cells from a tree cell's input down to the leaf drivers' inputs,
+# the same on every path
+def tree_inversions(inst):
+    counts = set()
+    output = inst.findITerm("Y").getNet()
+    for iterm in output.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        child = iterm.getInst()
+        if child.getName().startswith("clock_") and "_leaf_" not in child.getName():
+            counts.add(tree_inversions(child))
+        else:
+            counts.add(0)
+    if len(counts) != 1:
+        fail(f"paths below {inst.getName()} invert the clock unequally")
+    return counts.pop() + inverting(inst.getMaster())
 
 
 # ----------------------------------------------------------------------------
@@ -242,37 +277,80 @@ for mux_prefix, *_ in domains:
             return abs((x0 + x1) / 2.0 - node[0]) + abs((y0 + y1) / 2.0 - node[1])
         min(boxes, key=distance)["nodes"].append(node)
 
+    inverted = inverted_levels.get(label)
+    unknown = (inverted or set()) - {"root", "trunk", "tap"} - {f"htree{depth}" for depth in range(top_levels + 1)}
+    if unknown:
+        fail(f"{label}: no tree level {sorted(unknown)[0]} to invert")
+
+    def level_cell(name, cell):
+        if inverted is None or name not in inverted:
+            return cell
+        return tap_inverter_cell if name == "tap" else inverter_cell
+
     def build(entry, depth):
         x0, y0, x1, y1 = entry["area"]
         point = ((x0 + x1) / 2.0, (y0 + y1) / 2.0)
         if not entry["children"]:
             # a tap over more leaf drivers than the fanout is split into
             # several taps at the same level, each at its own drivers
-            return [drive(part, tap_cell, f"clock_{label}_tap")
+            return [drive(part, level_cell("tap", tap_cell), f"clock_{label}_tap")
                     for part in bisect(entry["nodes"], fanout)] if entry["nodes"] else []
         inputs = [pin for child in entry["children"] for pin in build(child, depth + 1)]
         if not inputs:
             return []
-        return [drive(inputs, htree_cell, f"clock_{label}_htree{depth}", point)]
+        return [drive(inputs, level_cell(f"htree{depth}", htree_cell), f"clock_{label}_htree{depth}", point)]
 
     level = build(root_box, 0)
     if len(level) != 1:
         level = [drive(level, htree_cell, f"clock_{label}_htree", centroid(level))]
     taps = boxes
 
-    # root buffer beside the mux, whose trunk reaches the top node
+    # Repeaters split the trunk from the root beside the mux to the top
+    # node into equal parts no longer than TREE_REPEAT_UM, so that the top
+    # node sees a slew like the rest of the tree. With inverting cells they
+    # come in pairs, which keeps the polarity.
+    mux_box = mux.getBBox()
+    mux_point = ((mux_box.xMin() + mux_box.xMax()) / 2.0, (mux_box.yMin() + mux_box.yMax()) / 2.0)
+    top_point = level[0][:2]
+    trunk_length = abs(top_point[0] - mux_point[0]) + abs(top_point[1] - mux_point[1])
+    repeaters = 0
+    if repeat_step > 0:
+        repeaters = max(0, math.ceil(trunk_length / repeat_step) - 1)
+        if inverting(repeat_cell) and repeaters % 2:
+            repeaters += 1
+    # "trunk" in TREE_INVERT makes the repeater nearest the root an inverter
+    if inverted is not None and "trunk" in inverted and repeaters == 0:
+        fail(f"{label}: no trunk repeater to invert")
+    head = level[0]
+    for index in range(repeaters, 0, -1):
+        fraction = index / (repeaters + 1)
+        point = (mux_point[0] + fraction * (top_point[0] - mux_point[0]),
+                 mux_point[1] + fraction * (top_point[1] - mux_point[1]))
+        cell = level_cell("trunk", repeat_cell) if index == 1 else repeat_cell
+        head = drive([head], cell, f"clock_{label}_trunk", point)
+
+    # The root is the root cell where the tree below it inverts an even
+    # number of times, and the root buffer cell otherwise, so that every
+    # register and clock gate sees the clock's own polarity.
+    below = tree_inversions(head[2].getInst())
+    root_master = root_cell
+    if inverted is not None:
+        root_master = level_cell("root", root_buffer_cell)
+    elif (below + inverting(root_cell)) % 2:
+        root_master = root_buffer_cell
+    if (below + inverting(root_master)) % 2:
+        fail(f"{root_net.getName()}: the tree inverts the clock")
+
+    # root beside the mux, whose trunk reaches the top node
     for iterm in list(root_net.getITerms()):
         if iterm.isInputSignal():
             iterm.disconnect()
-    mux_box = mux.getBBox()
-    root, trunk = new_buffer(root_cell, f"clock_{label}_root",
-                             ((mux_box.xMin() + mux_box.xMax()) / 2.0, (mux_box.yMin() + mux_box.yMax()) / 2.0),
-                             root_net)
-    level[0][2].connect(trunk)
-    top_point = level[0][:2]
+    root, trunk = new_buffer(root_master, f"clock_{label}_root", mux_point, root_net)
+    head[2].connect(trunk)
     report.append(f"{root_net.getName()}: {len(free)} free sinks in {free_leaves} leaves, "
                   f"{len(gates)} gates with {clones} clones, {len(taps)} taps over {top_levels} levels, top node at "
-                  f"({top_point[0] / dbu:.1f}, {top_point[1] / dbu:.1f}) um")
+                  f"({top_point[0] / dbu:.1f}, {top_point[1] / dbu:.1f}) um, trunk {trunk_length / dbu:.1f} um "
+                  f"with {repeaters} repeaters, root {root_master.getName()}, {below} inversions below it")
 
 for line in report:
     print(f"clock tree {line}")

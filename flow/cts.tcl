@@ -37,7 +37,7 @@ foreach layer $::env(CLOCK_NDR_LAYERS) {
 create_ndr -name clock_trunk -width [join $widths] -spacing [join $spacings]
 set trunk_nets 0
 foreach net [$block getNets] {
-    if { [regexp {^clock_.*_(root|htree\d*|tap)_\d+_out$} [$net getName]] } {
+    if { [regexp {^clock_.*_(root|trunk|htree\d*|tap)_\d+_out$} [$net getName]] } {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }

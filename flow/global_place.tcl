@@ -29,21 +29,39 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT)
 
 # buffer_ports leaves clock inputs alone. The pixel clocks also clock the
 # glitch-free mux's synchronizers, so each gets a buffer of its own, which
-# is fixed with the mux below.
+# is fixed with the mux below. CLOCK_PORT_BUFFER_CELL may name a chain, such
+# as an inverter pair; the last cell drives the mux.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER_CELL)]
+set chain [list]
+foreach name $::env(CLOCK_PORT_BUFFER_CELL) {
+    set master [[ord::get_db] findMaster $name]
+    if { $master == "NULL" } {
+        flow_error "no cell $name"
+    }
+    lappend chain $master
+}
+set inversions [llength [lsearch -all -regexp $::env(CLOCK_PORT_BUFFER_CELL) {^(INV|CKINV)}]]
+if { $inversions % 2 } {
+    flow_error "the port buffer chain $::env(CLOCK_PORT_BUFFER_CELL) inverts the clock"
+}
 foreach port_name $::env(CLOCK_PORT_BUFFERS) {
     set port_net [[$block findBTerm $port_name] getNet]
     set loads [$port_net getITerms]
-    set buffer [odb::dbInst_create $block $buffer_master clock_port_buffer_$port_name]
-    set buffered [odb::dbNet_create $block ${port_name}_buffered]
-    $buffered setSigType CLOCK
+    set driven $port_net
+    for { set index 0 } { $index < [llength $chain] } { incr index } {
+        set last [expr { $index == [llength $chain] - 1 }]
+        set name [expr { $last ? "clock_port_buffer_$port_name" : "clock_port_buffer_${port_name}_$index" }]
+        set buffer [odb::dbInst_create $block [lindex $chain $index] $name]
+        set output [odb::dbNet_create $block [expr { $last ? "${port_name}_buffered" : "${name}_out" }]]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $output
+        set driven $output
+    }
     foreach iterm $loads {
         $iterm disconnect
-        $iterm connect $buffered
+        $iterm connect $driven
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $buffered
 }
 
 # ----------------------------------------------------------------------------
@@ -110,7 +128,8 @@ foreach entry $::env(TREE_DOMAINS) {
     set cells [list]
     foreach prefix [concat [lindex $fields 0] [lrange $fields 2 end]] {
         foreach inst [$block getInsts] {
-            if { [string match "$prefix.*" [$inst getName]] || [$inst getName] == $prefix } {
+            if { [string match "$prefix.*" [$inst getName]] || [$inst getName] == $prefix
+                 || [string match "${prefix}_\[0-9\]*" [$inst getName]] } {
                 lappend cells $inst
             }
         }
@@ -134,6 +153,23 @@ foreach entry $::env(TREE_DOMAINS) {
         }
     }
     puts "clock cells at port [$port getName]: [llength $cells]"
+
+    # With CLOCK_MUX_SLVT_STAGE at place, the muxes' cells take SLVT here
+    # rather than at finish, so that the tree is built and judged with the
+    # cells that are signed off.
+    if { $::env(CLOCK_MUX_SLVT_STAGE) != "place" } {
+        continue
+    }
+    set swapped 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
+             && ![regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] } {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${stem}SL] 0]
+            incr swapped
+        }
+    }
+    puts "clock cells at port [$port getName] in SLVT: $swapped"
 }
 
 # ----------------------------------------------------------------------------

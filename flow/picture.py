@@ -122,7 +122,7 @@ band = (die.xMin(), max(south), die.xMax(), min(north))
 # Trunk cells are the root, H-tree and tap buffers of each tree. A line runs
 # from each to the cell that drives it. Buffers that repair inserted on a
 # trunk net are passed over, so that every line joins two trunk cells.
-trunk_name = re.compile(r"clock_(\w+?)_(root|htree\d*|tap)_\d+")
+trunk_name = re.compile(r"clock_(\w+?)_(root|trunk|htree\d*|tap)_\d+")
 trunk = {}
 for inst in block.getInsts():
     match = trunk_name.fullmatch(inst.getName())

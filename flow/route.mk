@@ -13,7 +13,10 @@ export FAST_LIBS            := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's average clock layer. Each domain's test mux stands at its
 # clock port; an H-tree carries the clock from a root buffer beside it to
-# taps over the leaf drivers, which are buffers or clock gates.
+# taps over the leaf drivers, which are buffers or clock gates. Every path
+# passes two inverters (TREE_INVERT), so that the buffers between them delay
+# the other clock edge more and offset the rest of the path's rise and fall
+# difference. A repeater halves the 194 um pixel trunk (TREE_REPEAT_UM).
 export CLOCK_WIRE_LAYER     ?= M5
 export TREE_LEAF_SINKS      ?= 16
 export TREE_LEAF_SPAN       ?= 20
@@ -23,6 +26,12 @@ export TREE_GATE_CELL       ?= ICGx4_ASAP7_75t_SL
 export TREE_TAP_CELL        ?= BUFx16f_ASAP7_75t_SL
 export TREE_HTREE_CELL      ?= BUFx24_ASAP7_75t_SL
 export TREE_ROOT_CELL       ?= BUFx24_ASAP7_75t_SL
+export TREE_ROOT_BUFFER_CELL ?= BUFx24_ASAP7_75t_SL
+export TREE_REPEAT_UM       ?= 100
+export TREE_REPEAT_CELL     ?= $(TREE_HTREE_CELL)
+export TREE_INVERTER_CELL   ?= CKINVDCx12_ASAP7_75t_SL
+export TREE_TAP_INVERTER_CELL ?= INVx6_ASAP7_75t_SL
+export TREE_INVERT          ?= pixel_clk:trunk,htree1 core_clk:htree0,htree2 bus_clk:root,htree1
 export TREE_BUFFER_LADDER   ?= $(foreach c,BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f,$(c)_ASAP7_75t_SL)
 export TREE_GATE_LADDER     ?= $(foreach c,ICGx5 ICGx4 ICGx3 ICGx2,$(c)_ASAP7_75t_SL)
 export TREE_BALANCE_PS      ?= 6
@@ -46,7 +55,7 @@ export GROUTE_ADJUSTMENT    ?= 0.25
 export GROUTE_ITERATIONS    ?= 50
 export GROUTE_HOLD_MARGIN_PS ?= 13
 export GROUTE_SLEW_MARGIN_PCT ?= 30
-export GROUTE_MAX_FANOUT    ?= 40
+export GROUTE_MAX_FANOUT    ?= 0
 export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
@@ -59,7 +68,8 @@ export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
 export ECO_PAD_SITES        ?= 1
 export ECO_ROUTE_ATTEMPTS   ?= 0
-export ECO_HOLD_PASSES      ?= shift:fast
+export ECO_HOLD_PASSES      ?= shift:fast func120:fast func60:fast shift:typical func120:typical func60:typical
+export ECO_HOLD_SETUP_LOSS_PS ?= 0
 export ECO_HOLD_PASS_MARGIN_PS ?= 6
 export ECO_HOLD_ROUTE_ATTEMPTS ?= 3
 export ECO_TYPICAL_LIBS     := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
@@ -75,7 +85,9 @@ export KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_EMPTY_CELLS      ?= fakeram.* fakeregfile.*
 
 TREE_ENV  := TREE_DOMAINS TREE_LEAF_SINKS TREE_LEAF_SPAN TREE_FANOUT TREE_LEAF_CELL \
-             TREE_GATE_CELL TREE_TAP_CELL TREE_HTREE_CELL TREE_ROOT_CELL
+             TREE_GATE_CELL TREE_TAP_CELL TREE_HTREE_CELL TREE_ROOT_CELL \
+             TREE_ROOT_BUFFER_CELL TREE_REPEAT_UM TREE_REPEAT_CELL TREE_INVERTER_CELL \
+             TREE_TAP_INVERTER_CELL TREE_INVERT
 CTS_ENV   := TREE_BUFFER_LADDER TREE_GATE_LADDER TREE_BALANCE_PS TREE_BALANCE_ROUNDS \
              TREE_BALANCE_SLEW_PS CLOCK_NDR_LAYERS CLOCK_NDR_WIDE_LAYERS \
              CTS_REPAIR_TNS SLEW_MARGIN_PCT
@@ -88,7 +100,7 @@ ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_LAST ECO_SPLIT_BUFFER 
              ECO_SLEW_MARGIN_PCT ECO_PAD_SITES ECO_ROUTE_ATTEMPTS ECO_TYPICAL_LIBS \
              VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
              DROUTE_END_ITERATION
-ECO_HOLD_ENV := $(ROUTE_ENV) ECO_HOLD_PASSES ECO_HOLD_PASS_MARGIN_PS ECO_HOLD_ROUTE_ATTEMPTS \
+ECO_HOLD_ENV := $(ROUTE_ENV) ECO_HOLD_PASSES ECO_HOLD_PASS_MARGIN_PS ECO_HOLD_ROUTE_ATTEMPTS ECO_HOLD_SETUP_LOSS_PS \
              ECO_PAD_SITES DROUTE_END_ITERATION SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
@@ -115,6 +127,28 @@ cts: tree
 # ----------------------------------------------------------------------------
 #  Routing
 # ----------------------------------------------------------------------------
+# The clock-tree stage is judged before routing from its own database, with
+# the placement estimate of the parasitics written as SPEF: the layout
+# targets of tests/layout and the clock-mux simulation of
+# tests/clock_mux_layout, each into TREE_VIEW_DIR. It reads the 5_cts.odb
+# that is there and builds nothing.
+TREE_VIEW_DIR ?= $(FLOW_DIR)/tree_view
+
+.PHONY: tree-judge
+tree-judge:
+	@test -f $(FLOW_DIR)/5_cts.odb || { echo "no $(FLOW_DIR)/5_cts.odb"; exit 1; }
+	@mkdir -p $(TREE_VIEW_DIR)
+	FLOW_DIR=$(FLOW_DIR) STAGE_DB=5_cts.odb VIEW_DIR=$(TREE_VIEW_DIR) \
+	  $(OPENROAD) flow/stage_view.tcl > $(TREE_VIEW_DIR)/stage_view.log 2>&1 \
+	  || { tail -n 5 $(TREE_VIEW_DIR)/stage_view.log; exit 1; }
+	ln -sfn $(abspath $(FLOW_DIR))/5_cts.odb $(TREE_VIEW_DIR)/6_final.odb
+	-$(MAKE) --no-print-directory layout-checks LAYOUT_DB=$(TREE_VIEW_DIR)/6_final.odb \
+	  LAYOUT_SPEF=$(TREE_VIEW_DIR)/6_final.spef LAYOUT_OUT=$(TREE_VIEW_DIR)/layout_checks
+	-MUX_LAYOUT_OUT=$(TREE_VIEW_DIR)/clock_mux_layout bash tests/clock_mux_layout/run.sh \
+	  $(TREE_VIEW_DIR) > $(TREE_VIEW_DIR)/clock_mux_layout.log 2>&1
+	@grep -h -E "skew|insertion delay|SLVT|FAIL" $(TREE_VIEW_DIR)/layout_checks/layout_checks.rpt || true
+	@grep -E "^(node|pixel|core|bus|FAIL|pass|clock_mux_layout)" $(TREE_VIEW_DIR)/clock_mux_layout.log || true
+
 groute: cts
 	@$(STAMP) groute --dir $(FLOW_DIR) --after cts \
 	  --inputs flow/route.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
@@ -168,17 +202,38 @@ eco: route
 # reading, as in sign-off's, where the three-corner ECO session read +8.1.
 # The reading on the ECO's database, before the clock-mux cells go to SLVT
 # at finish, was 4.8 ps lower on the same paths (-13.3 ps).
+#
+# A pass at FF reads setup at FF only, so after every pass that changed the
+# layout, setup at SS in MAIN_MODE is read in a session of its own
+# (flow/eco_setup_check.tcl), and a pass that lowers it by more than
+# ECO_HOLD_SETUP_LOSS_PS is rejected: its database is dropped and the next
+# pass starts from the one before it.
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
-	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_HOLD_ENV) \
 	  --outputs $(FLOW_DIR)/6_4_hold.odb $(FLOW_DIR)/6_4_hold.spef \
-	  -- sh -c 'input=6_3_eco; pass=0; \
+	  -- sh -c 'setup_at_ss() { ECO_INPUT=$$1 $(OPENROAD) flow/eco_setup_check.tcl \
+	              | sed -n "s/^eco setup check .*: \(-*[0-9.]*\) ps$$/\1/p" | tail -n 1; }; \
+	            input=6_3_eco; pass=0; setup=$$(setup_at_ss $$input); \
+	            [ -n "$$setup" ] || { echo "eco hold: no setup reading of $$input"; exit 1; }; \
+	            echo "eco hold: setup at SS $$setup ps before the passes"; \
 	            for step in $(ECO_HOLD_PASSES); do \
 	              pass=$$((pass + 1)); output=6_4_hold_$$pass; \
 	              ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	                $(OPENROAD) flow/eco_hold.tcl || exit 1; \
-	              input=$$output; \
+	              if cmp -s $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/$$output.odb; then \
+	                echo "eco hold: pass $$step changed nothing"; input=$$output; continue; \
+	              fi; \
+	              after=$$(setup_at_ss $$output); \
+	              [ -n "$$after" ] || { echo "eco hold: no setup reading of $$output"; exit 1; }; \
+	              if awk -v a=$$after -v b=$$setup -v loss=$(ECO_HOLD_SETUP_LOSS_PS) "BEGIN { exit !(a < b - loss) }"; then \
+	                echo "eco hold: pass $$step rejected, setup at SS $$after ps against $$setup ps"; \
+	                rm -f $(FLOW_DIR)/$$output.odb $(FLOW_DIR)/$$output.spef; \
+	              else \
+	                echo "eco hold: pass $$step kept, setup at SS $$after ps"; \
+	                input=$$output; setup=$$after; \
+	              fi; \
 	            done; \
 	            cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_4_hold.odb && \
 	            cp $(FLOW_DIR)/$$input.spef $(FLOW_DIR)/6_4_hold.spef && \

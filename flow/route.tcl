@@ -56,12 +56,16 @@ if { $::env(ROUTE_STEP) == "global" } {
     # Slew is repaired with a margin, because extraction reads longer
     # transitions than the global routes. Hold is repaired with a margin
     # taken from the shift between global-route and extracted hold slack.
-    # A load net of 83 pins from one buffer in run 008 read 357 ps of slew
-    # once extracted, so fanout is bounded here as well.
+    # GROUTE_MAX_FANOUT bounds fanout here when it is above 0. Run 009's
+    # bound of 40 split 298 nets with small buffers, cost about 330 ps of
+    # setup before repair and left 281 scan_en pins over the slew limit, so
+    # it is off; the routed ECO repairs slew on extracted parasitics.
     global_route -start_incremental
     set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
     unset_case_analysis $test_ports
-    set_max_fanout $::env(GROUTE_MAX_FANOUT) [current_design]
+    if { $::env(GROUTE_MAX_FANOUT) > 0 } {
+        set_max_fanout $::env(GROUTE_MAX_FANOUT) [current_design]
+    }
     repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(GROUTE_SLEW_MARGIN_PCT)
     set_case_analysis 0 $test_ports
     repair_timing -setup -skip_pin_swap -repair_tns $::env(CTS_REPAIR_TNS)

@@ -91,6 +91,7 @@ export PLACE_REPAIR_TIMING  ?= 1
 export SCAN_BAND            ?= 5.0
 export CLOCK_PORT_BUFFERS   ?= pix_hi pix_lo
 export CLOCK_PORT_BUFFER_CELL ?= BUFx12f_ASAP7_75t_SL
+export CLOCK_MUX_SLVT_STAGE ?= finish
 export TREE_DOMAINS         ?= u_core_test_mux:clk_core u_bus_test_mux:hclk \
                                u_pixel_test_mux:pix_hi:clock_port_buffer_pix_hi:clock_port_buffer_pix_lo:u_pixel_mux
 

@@ -10,7 +10,9 @@ settled (test mode, or the pixel mux three falling edges of each clock past
 a switch), every node edge must follow one edge of the selected clock
 within MARGIN, and every edge of that clock must reach the node. The delays
 so found must lie within the layout's own arrival times, which shows that
-the SDF was applied. Times in the record are integer femtoseconds.
+the SDF was applied. A clock node of the layout that the record does not
+describe, or that the layout lacks, fails. Times in the record are integer
+femtoseconds.
 """
 
 import argparse
@@ -60,17 +62,24 @@ def parse_record(path):
     return record
 
 
-def parse_arrivals(path):
+def parse_paths(path):
+    """Arrival times, node names and nodes missing from the layout."""
     arrivals = {}
+    nodes = []
+    missing = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields and fields[0] == "arrival":
                 node, clock, edge = fields[1:4]
                 arrivals[(node, clock, edge)] = (float(fields[4]), float(fields[5]))
+            elif fields and fields[0] == "node":
+                nodes.append(fields[1])
+            elif fields and fields[0] == "missing":
+                missing[fields[1]] = " ".join(fields[2:])
     if not arrivals:
         raise ValueError(f"{path}: no arrival times")
-    return arrivals
+    return arrivals, nodes, missing
 
 
 # ----------------------------------------------------------------------------
@@ -241,7 +250,7 @@ def main():
 
     try:
         record = parse_record(args.record)
-        arrivals = parse_arrivals(args.paths)
+        arrivals, layout_nodes, missing = parse_paths(args.paths)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL {error}")
         return 1
@@ -276,6 +285,15 @@ def main():
         state = "met" if len(failures) == before else "FAILED"
         print(f"{node:<16} {figures[0]:>9} {figures[1]:>9} {figures[2]:>9} {pulses:>7} "
               f"{switch[0]:>12} {switch[1]:>11}  {state}")
+
+    # A node of the layout that the record does not describe would go unjudged.
+    unjudged = {node: "a clock node of the layout with no record"
+                for node in layout_nodes if node not in record["nodes"]}
+    unjudged.update({node: f"not measured, {reason}" for node, reason in missing.items()})
+    for node, reason in unjudged.items():
+        failures.append(f"{node}: {reason}")
+        print(f"{node:<16} {'none':>9} {'none':>9} {'none':>9} {0:>7} {'none':>12} "
+              f"{'none':>11}  FAILED")
 
     print()
     print("Insertion and pulse widths by clock in settled stretches")

@@ -15,12 +15,13 @@ resolved stops the run.
 """
 
 import argparse
+import itertools
 import re
 import sys
 
 ESCAPED = re.compile(r"\\(\S+)")
 THRESHOLD = re.compile(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b")
-TRIPLE = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)")
+SLOT = re.compile(r"\(([^()]*)\)")
 IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 CODES = {".": "__", "[": "_", "]": "_", "$": "_S_"}
 
@@ -30,9 +31,14 @@ CODES = {".": "__", "[": "_", "]": "_", "$": "_S_"}
 # notes prescribe around a test mode change. The select arcs keep their
 # unconditional delay, since a select changes only while both clocks are low
 # and the output stays low.
+#
+# The clock gate of a gated leaf has ENA forced high by the testbench. SE
+# then has no effect on GCLK, so a condition on it must come out the same
+# for either value of SE, or the run stops.
 CLOCK_STATES = {
     ("test_mux", "A1"): {"A2": 1, "B1": 0, "B2": 0},
     ("test_mux", "B1"): {"A1": 0, "A2": 0, "B2": 1},
+    ("clock_gate", "CLK"): {"ENA": 1},
 }
 
 
@@ -51,9 +57,11 @@ def unescape(text):
     return re.sub(r"\\(.)", r"\1", text)
 
 
-def cell_kind(instance):
+def cell_kind(instance, gates):
     if re.fullmatch(r"u_\w+_test_mux\.u_mux", instance):
         return "test_mux"
+    if instance in gates:
+        return "clock_gate"
     return None
 
 
@@ -87,6 +95,7 @@ def prepare_netlist(source, target):
 def read_paths(path):
     nodes = {}
     cone = {}
+    gates = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -94,18 +103,29 @@ def read_paths(path):
                 nodes[fields[1]] = fields[2]
             elif fields and fields[0] == "cone":
                 cone[fields[1]] = fields[2:]
+            elif fields and fields[0] == "gate":
+                gates[fields[1]] = fields[2]
     if not nodes or not cone:
         raise PrepareError(f"{path}: no clock node or no fan-in cone")
-    return nodes, cone
+    for node in nodes:
+        if node.endswith("_gated_leaf") and node not in gates:
+            raise PrepareError(f"{path}: no clock gate named for {node}")
+    return nodes, cone, gates
 
 
 def write_probes(paths, target):
-    nodes, _ = read_paths(paths)
+    nodes, _, gates = read_paths(paths)
+    lines = []
+    for node, pin in nodes.items():
+        instance, port = pin.rsplit("/", 1)
+        lines.append(f"`define PROBE_{node.upper()} dut.{plain_name(instance)}.{port}\n")
+
+    # enables of the gated leaves' clock gates, forced at time zero
+    forces = [f"force dut.{plain_name(gate)}.ENA = 1'b1;" for gate in gates.values()]
+    lines.append("`define FORCE_CLOCK_GATES" + "".join(f" \\\n  {force}" for force in forces) + "\n")
     with open(target, "w") as handle:
-        for node, pin in nodes.items():
-            instance, port = pin.rsplit("/", 1)
-            handle.write(f"`define PROBE_{node.upper()} dut.{plain_name(instance)}.{port}\n")
-    print(f"probes: {len(nodes)} clock nodes")
+        handle.writelines(lines)
+    print(f"probes: {len(nodes)} clock nodes, {len(forces)} clock gate enables forced")
 
 
 # ----------------------------------------------------------------------------
@@ -125,23 +145,44 @@ def sdf_path(text):
 
 
 def pick(text, index):
-    """The chosen value of each (min:typ:max) triple in an SDF entry."""
+    """The chosen value of each (min:typ:max) triple in an SDF entry, None
+    for an empty () that leaves a transition to another entry."""
     chosen = []
-    for triple in TRIPLE.findall(text):
-        if triple[index] == "":
-            raise PrepareError(f"empty delay in '{text.strip()}'")
+    for slot in SLOT.findall(text):
+        if slot == "":
+            chosen.append(None)
+            continue
+        triple = slot.split(":")
+        if len(triple) != 3 or not re.fullmatch(r"-?[0-9.]+", triple[index]):
+            raise PrepareError(f"no min:typ:max delay in '{text.strip()}'")
         chosen.append(f"({triple[index]}:{triple[index]}:{triple[index]})")
-    if not chosen:
+    if not any(chosen):
         raise PrepareError(f"no delay in '{text.strip()}'")
-    return " ".join(chosen)
+    return chosen
+
+
+def delay_text(slots, where):
+    if None in slots:
+        raise PrepareError(f"{where}: a transition with no delay")
+    return " ".join(slots)
 
 
 def condition_holds(expression, state):
+    """Whether a COND expression holds in the given pin state. Pins that the
+    state leaves open take both values, and the result must not change."""
     python = expression.replace("~", " not ").replace("&", " and ").replace("|", " or ")
-    try:
-        return bool(eval(python, {"__builtins__": {}}, dict(state)))
-    except NameError as error:
-        raise PrepareError(f"condition '{expression}' names a pin with no state: {error}")
+    open_pins = sorted(set(IDENTIFIER.findall(expression)) - set(state))
+    results = set()
+    for values in itertools.product((0, 1), repeat=len(open_pins)):
+        try:
+            results.add(bool(eval(python, {"__builtins__": {}},
+                                  {**state, **dict(zip(open_pins, values))})))
+        except SyntaxError:
+            raise PrepareError(f"condition '{expression}' not understood")
+    if len(results) != 1:
+        raise PrepareError(f"condition '{expression}' depends on {', '.join(open_pins)}, "
+                           f"which the clock state leaves open")
+    return results.pop()
 
 
 def read_blocks(lines):
@@ -194,7 +235,7 @@ def cell_entries(block, index):
 
 
 def prepare_sdf(source, target, paths, value):
-    nodes, cone = read_paths(paths)
+    nodes, cone, gates = read_paths(paths)
     index = {"min": 0, "max": 2}[value]
     with open(source) as handle:
         header, blocks = read_blocks(handle.readlines())
@@ -221,6 +262,7 @@ def prepare_sdf(source, target, paths, value):
     found_inputs = set()
     found_cells = set()
     resolved = 0
+    mux_arcs = 0
     for block in blocks:
         celltype, instance, iopaths, conditions, interconnects = cell_entries(block, index)
 
@@ -229,29 +271,44 @@ def prepare_sdf(source, target, paths, value):
             for driver, load, delays in interconnects:
                 if split_path(load) in wanted_inputs:
                     found_inputs.add(split_path(load))
-                    lines.append(f"    (INTERCONNECT {sdf_path(driver)} {sdf_path(load)} {delays})\n")
+                    lines.append(f"    (INTERCONNECT {sdf_path(driver)} {sdf_path(load)} "
+                                 f"{delay_text(delays, load)})\n")
             output += [" (CELL\n", f'  (CELLTYPE "{celltype}")\n', "  (INSTANCE)\n",
                        "  (DELAY\n", "   (ABSOLUTE\n"] + lines + ["   )\n", "  )\n", " )\n"]
             continue
         if instance not in cone:
             continue
 
-        kind = cell_kind(instance)
+        # An empty () in the holding entry keeps the unconditional delay of
+        # that transition (the clock gate's CLK rise).
+        kind = cell_kind(instance, gates.values())
+        holding = {}
         for expression, arc, delays in conditions:
             state = CLOCK_STATES.get((kind, arc[0]))
             if state is not None and condition_holds(expression, state):
-                iopaths[arc] = delays
-                resolved += 1
+                if arc in holding:
+                    raise PrepareError(f"{instance}: two conditions hold for {arc[0]} -> {arc[1]}")
+                base = iopaths.get(arc, [None] * len(delays))
+                holding[arc] = [new if new is not None else old
+                                for new, old in zip(delays, base)]
             elif state is None and kind is None and arc[0] in cone[instance]:
                 raise PrepareError(f"{instance}: conditional delay from {arc[0]} "
                                    f"has no state to resolve it")
+        for _, arc, _ in conditions:
+            if CLOCK_STATES.get((kind, arc[0])) is not None and arc not in holding:
+                raise PrepareError(f"{instance}: no condition holds for {arc[0]} -> {arc[1]}")
+        iopaths.update(holding)
+        resolved += len(holding)
+        if kind == "test_mux":
+            mux_arcs += len(holding)
         if not iopaths:
             raise PrepareError(f"{instance}: no delay in the SDF")
         found_cells.add(instance)
         model = THRESHOLD.sub(r"\1_R", celltype)
         output += [" (CELL\n", f'  (CELLTYPE "{model}")\n',
                    f"  (INSTANCE {plain_name(instance)})\n", "  (DELAY\n", "   (ABSOLUTE\n"]
-        output += [f"    (IOPATH {arc[0]} {arc[1]} {delays})\n" for arc, delays in iopaths.items()]
+        output += [f"    (IOPATH {arc[0]} {arc[1]} {delay_text(delays, instance)})\n"
+                   for arc, delays in iopaths.items()]
         output += ["   )\n", "  )\n", " )\n"]
     output.append(")\n")
 
@@ -262,9 +319,12 @@ def prepare_sdf(source, target, paths, value):
     if missing:
         raise PrepareError(f"no SDF wire delay into {len(missing)} pins, "
                            f"{'/'.join(missing[0])} first")
-    tests = sum(1 for name in cone if cell_kind(name) == "test_mux")
-    if resolved != 2 * tests:
-        raise PrepareError(f"{resolved} conditional clock arcs resolved, {2 * tests} expected")
+    tests = sum(1 for name in cone if cell_kind(name, gates.values()) == "test_mux")
+    if mux_arcs != 2 * tests:
+        raise PrepareError(f"{mux_arcs} conditional test mux arcs resolved, {2 * tests} expected")
+    missing = sorted(set(gates.values()) - found_cells)
+    if missing:
+        raise PrepareError(f"clock gate {missing[0]} not annotated")
 
     with open(target, "w") as handle:
         handle.writelines(output)

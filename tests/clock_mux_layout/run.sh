@@ -86,12 +86,13 @@ for corner in SS FF; do
   if ! DB=$flow_dir/6_final.odb SPEF=$flow_dir/6_final.spef SDC_DIR=constraints \
        CELL_LIBS="${!libs}" MACRO_LIBS="$macro_libs" \
        SDF=$out/$corner/ink_compositor.sdf PATHS=$out/$corner/clock_paths.txt \
+       STAGES=$out/$corner/stages.txt \
        timeout 900 openroad -no_init -no_splash -exit -threads $threads $here/write_sdf.tcl \
        > "$out/$corner/openroad.log" 2>&1; then
     grep -E "ERROR|Error" "$out/$corner/openroad.log" | tail -n 5
     abort "SDF at $corner, see $out/$corner/openroad.log"
   fi
-  for file in ink_compositor.sdf clock_paths.txt; do
+  for file in ink_compositor.sdf clock_paths.txt stages.txt; do
     [ -s "$out/$corner/$file" ] || abort "$out/$corner/$file not written"
   done
   elapsed "SDF at $corner" "$step"
@@ -101,6 +102,18 @@ if ! cmp -s <(grep -v '^arrival' "$out/SS/clock_paths.txt") \
             <(grep -v '^arrival' "$out/FF/clock_paths.txt"); then
   abort "the clock paths differ between SS and FF"
 fi
+echo "Gated leaves and their clock gates"
+awk '
+  $1 == "node" && $2 ~ /_gated_leaf$/ { leaf[++count] = $2; pin[$2] = $3 }
+  $1 == "gate" { gate[$2] = $3 }
+  $1 == "missing" { $1 = ""; absent = absent "\n " $0 }
+  END {
+    for (i = 1; i <= count; i++) {
+      print "  " leaf[i], pin[leaf[i]], "behind", gate[leaf[i]]
+    }
+    if (absent != "") print substr(absent, 2)
+  }
+' "$out/SS/clock_paths.txt"
 
 # ----------------------------------------------------------------------------
 #  Netlist, SDF and testbench for Icarus
@@ -113,6 +126,13 @@ python3 $here/prepare.py sdf "$out/SS/ink_compositor.sdf" "$out/SS/annotate.sdf"
   --paths "$out/SS/clock_paths.txt" --value max || abort "SDF at SS"
 python3 $here/prepare.py sdf "$out/FF/ink_compositor.sdf" "$out/FF/annotate.sdf" \
   --paths "$out/FF/clock_paths.txt" --value min || abort "SDF at FF"
+
+# Each stage's rise and fall delay along the measured paths, as annotated
+for corner in SS FF; do
+  python3 $here/stage_table.py "$out/$corner/stages.txt" "$out/$corner/annotate.sdf" \
+    --out "$out/$corner/stage_table.txt" > "$out/$corner/stage_table.log" 2>&1 \
+    || { cat "$out/$corner/stage_table.log"; abort "stage table at $corner"; }
+done
 
 # The testbench goes first, so that the netlist and the macro models, which
 # have no `timescale, take its nanosecond.
@@ -156,6 +176,8 @@ for corner in SS FF; do
   fi
   grep "^tb_mux_layout: seed" "$log"
 
+  echo "Stages at $corner, rise (R) and fall (F) launched delays (stage_table.txt)"
+  cat "$out/$corner/stage_table.txt"
   if python3 $here/check_pulses.py "$record" --paths "$out/$corner/clock_paths.txt" \
        --corner "$corner" --min-switches pix_sel_lo=60 --min-switches test_mode=8 \
        > "$out/$corner/report.txt" 2>&1; then
@@ -190,20 +212,27 @@ expect_reject() {
   fi
 }
 
-if [ -s "$out/SS/edges.txt" ] && [ -s "$out/FF/edges.txt" ]; then
-  # a 100 ps low pulse in the middle of the pixel leaf's first high phase
-  awk '
-    $1 == "edge" && $2 == "pixel_leaf" && $4 == "1" && !done { rise = $3 }
-    $1 == "edge" && $2 == "pixel_leaf" && $4 == "0" && rise && !done {
+# a 100 ps low pulse in the middle of a node's first high phase
+glitch() {
+  awk -v node="$1" '
+    $1 == "edge" && $2 == node && $4 == "1" && !done { rise = $3 }
+    $1 == "edge" && $2 == node && $4 == "0" && rise && !done {
       middle = int((rise + $3) / 2)
-      print "edge pixel_leaf", middle, 0
-      print "edge pixel_leaf", middle + 100000, 1
+      print "edge", node, middle, 0
+      print "edge", node, middle + 100000, 1
       done = 1
     }
     { print }
-  ' "$out/SS/edges.txt" > "$out/glitch.edges.txt"
+  ' "$out/SS/edges.txt"
+}
+
+if [ -s "$out/SS/edges.txt" ] && [ -s "$out/FF/edges.txt" ]; then
+  glitch pixel_leaf > "$out/glitch.edges.txt"
   expect_reject glitch "pixel_leaf: [0-9]+ low pulses .* the shortest 100.00 ps" \
     "$out/glitch.edges.txt" --paths "$out/SS/clock_paths.txt"
+  glitch pixel_gated_leaf > "$out/gated_glitch.edges.txt"
+  expect_reject gated_glitch "pixel_gated_leaf: [0-9]+ low pulses .* the shortest 100.00 ps" \
+    "$out/gated_glitch.edges.txt" --paths "$out/SS/clock_paths.txt"
   expect_reject wrong_corner "insertion .* the layout gives" \
     "$out/FF/edges.txt" --paths "$out/SS/clock_paths.txt"
 else

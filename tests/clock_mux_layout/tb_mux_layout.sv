@@ -131,6 +131,12 @@ module tb_mux_layout;
     .scan_in      (16'd0)
   );
 
+  // The clock gate in front of each gated leaf has its ENA forced to 1 for
+  // the whole run, so that it passes every clock pulse.
+  initial begin
+    `FORCE_CLOCK_GATES
+  end
+
   // --------------------------------------------------------------------------
   //  Edge record
   // --------------------------------------------------------------------------
@@ -149,6 +155,17 @@ module tb_mux_layout;
   `RECORD("edge", "core_leaf", `PROBE_CORE_LEAF)
   `RECORD("edge", "bus_leaf", `PROBE_BUS_LEAF)
   `RECORD("edge", "pixel_leaf", `PROBE_PIXEL_LEAF)
+
+  // A domain without a clock gate has no gated leaf and no probe for it.
+`ifdef PROBE_CORE_GATED_LEAF
+  `RECORD("edge", "core_gated_leaf", `PROBE_CORE_GATED_LEAF)
+`endif
+`ifdef PROBE_BUS_GATED_LEAF
+  `RECORD("edge", "bus_gated_leaf", `PROBE_BUS_GATED_LEAF)
+`endif
+`ifdef PROBE_PIXEL_GATED_LEAF
+  `RECORD("edge", "pixel_gated_leaf", `PROBE_PIXEL_GATED_LEAF)
+`endif
   `RECORD("select", "pix_sel_lo", pix_sel_lo)
   `RECORD("select", "test_mode", test_mode)
 
@@ -222,6 +239,15 @@ module tb_mux_layout;
     $fdisplay(log, "node core_leaf clk_core scan_clk");
     $fdisplay(log, "node bus_leaf hclk scan_clk");
     $fdisplay(log, "node pixel_leaf pix_hi pix_lo scan_clk");
+`ifdef PROBE_CORE_GATED_LEAF
+    $fdisplay(log, "node core_gated_leaf clk_core scan_clk");
+`endif
+`ifdef PROBE_BUS_GATED_LEAF
+    $fdisplay(log, "node bus_gated_leaf hclk scan_clk");
+`endif
+`ifdef PROBE_PIXEL_GATED_LEAF
+    $fdisplay(log, "node pixel_gated_leaf pix_hi pix_lo scan_clk");
+`endif
 
     // the mux synchronizers have no reset and settle from any state
     pix_sel_lo = pick(0.0, 2.0) >= 1.0;
@@ -243,6 +269,15 @@ module tb_mux_layout;
     `LEVEL("core_leaf", `PROBE_CORE_LEAF)
     `LEVEL("bus_leaf", `PROBE_BUS_LEAF)
     `LEVEL("pixel_leaf", `PROBE_PIXEL_LEAF)
+`ifdef PROBE_CORE_GATED_LEAF
+    `LEVEL("core_gated_leaf", `PROBE_CORE_GATED_LEAF)
+`endif
+`ifdef PROBE_BUS_GATED_LEAF
+    `LEVEL("bus_gated_leaf", `PROBE_BUS_GATED_LEAF)
+`endif
+`ifdef PROBE_PIXEL_GATED_LEAF
+    `LEVEL("pixel_gated_leaf", `PROBE_PIXEL_GATED_LEAF)
+`endif
     $fdisplay(log, "select pix_sel_lo %0.0f %b", $realtime * 1000.0, pix_sel_lo);
     $fdisplay(log, "select test_mode %0.0f %b", $realtime * 1000.0, test_mode);
 

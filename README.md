@@ -25,8 +25,17 @@ simulation on the routed netlist (tests/clock_mux_layout), one of the
 project's own scripts, fails by duty-cycle distortion, with the pixel
 leaf's low phase 1,383.9 ps against the 1,417.2 ps limit and the core
 leaf's 421.0 ps against 444.4 ps at SS (run 010). The item stands in
-signoff/pending under the project's own key `clock_mux_layout`. The RTL
-is frozen at commit 673a7e5 (run 006).
+signoff/pending under the project's own key `clock_mux_layout`.
+
+The figures in this README are those of release 1.0 (commit 3f3bc91, run
+010) unless a row says otherwise. Since then the flow builds a different
+clock tree, with two inverters on every clock path, which at the tree stage
+cut the worst duty-cycle distortion from 41.5 to 19.0 ps at SS (run 011),
+no longer bounds fanout at global route, and repairs hold at FF and TT in
+every mode with a setup check at SS after each pass. That flow has not yet
+been taken to GDS (Release 1.1 below). The RTL is frozen at commit 673a7e5
+(run 006).
+
 Run 009 took it to GDS with the flow of commit a04a0ce, routed ECO
 included, and run 010 added the one-corner hold ECO of commit 0760f51 on
 that routed layout: 86,114 cells synthesized, 102,954 placed and routed
@@ -36,7 +45,7 @@ violation. `make signoff` from a clean checkout of commit ac55131, with
 every stage up to date by content, ran the full `signoff run` (which wrote
 runs/signoff.csv) and the layout simulations side by side in 35.7 minutes.
 The sign-off ended in **SIGNOFF PASS** with 28 checks passed and nothing
-pending (runs/010_hold_eco/verdict.txt): setup +1.1 ps at SS, hold +7.7 ps
+pending at that commit (runs/010_hold_eco/verdict.txt): setup +1.1 ps at SS, hold +7.7 ps
 at FF, no slew miss. The layout targets of tests/layout pass at SS, TT and
 FF in func120 and func60, and the scan shift, four-state and clock-mux
 simulations with cell models pass. The clock-mux simulation on the routed
@@ -157,7 +166,9 @@ that consumes it and tables the pass-through edges' slack (tests/views).
 Other targets: `make bench` (the bench's runs outside the sign-off tool),
 `make synth`, `make floorplan`, `make place`, `make check-floorplan`,
 `make tree`, `make cts`, `make groute`, `make route`, `make eco`,
-`make eco_hold`, `make finish`, `make layout-checks`, `make mux-layout`.
+`make eco_hold`, `make finish`, `make layout-checks`, `make mux-layout`,
+`make tree-judge` (layout targets and clock-mux simulation on the tree
+stage's database with placement parasitics, into $(FLOW_DIR)/tree_view).
 Stages restart from the first one whose inputs changed by content. Thread
 count is pinned by `THREADS` (default 8); run every target of a run folder
 at the thread count that built it, since the commands of the clock-tree
@@ -175,21 +186,30 @@ project's own. These items stay open or listed:
   leaf low phase 1,383.9 ps against 1,417.2 ps, core leaf 421.0 ps against
   444.4 ps; run 010). The measure is kept and this stands as a miss, so
   the design is not signed off on it; `make signoff` exits non-zero on
-  this step.
-- The hold ECO (flow/eco_hold.tcl) repairs shift at FF only, and reads the
-  ECO's database 4.8 ps lower than sign-off reads the final layout on the
-  worst path, so with its 6 ps margin it buffered 35 input paths where
-  sign-off had one miss (runs/010_hold_eco.rst). The other modes and
-  corners have at least 7.7 ps of hold by sign-off.
+  this step. Run 011 tabled the distortion stage by stage and judged three
+  changes at the tree stage: trunk repeaters, inverting stages and
+  inverting pairs in the muxes. The tree with two inverters on every path
+  is the flow's default now and predicts about 13 ps at the pixel leaf on
+  the routed layout; the measure passes only at zero, so this item is
+  expected to stay open after the rebuild. The mux pairs are not used:
+  they need a new placement, whose clk_core skew read 62 ps at the tree
+  stage against 39 ps for run 010's.
+- In release 1.0 the hold ECO (flow/eco_hold.tcl) repaired shift at FF
+  only, and read the ECO's database 4.8 ps lower than sign-off reads the
+  final layout on the worst path, so with its 6 ps margin it buffered 35
+  input paths where sign-off had one miss (runs/010_hold_eco.rst). The
+  flow now runs it at FF and TT in all three modes and reads setup at SS
+  after each pass that changed the layout, rejecting one that lowers it.
+  On release 1.0's final layout that reading gave +1.12 ps, sign-off's
+  +1.1 ps; the passes have not yet run on a full layout.
 - The three-corner ECO passes choose the port budgets' reference register
   over all corners at once, and a shift pass there read 590 hold misses at
   FF that a one-corner reading did not see (run 009); shift hold is
   therefore repaired at global route and in the one-corner hold ECO only.
 - The fanout bound of the global-route repair (40) split 298 nets with
   small buffers, cost about 330 ps of setup before repair, and left 281
-  scan_en pins over the slew limit, which the routed ECO repaired. It is
-  kept because the signed layout comes from it; dropping it reruns every
-  stage from global route.
+  scan_en pins over the slew limit, which the routed ECO repaired. Release
+  1.0's layout comes from it; the flow no longer sets it.
 - A full `make` from synthesis in one go, from an empty build folder, has
   not been run on flow 0760f51. The stages up to detailed routing are run
   009's, each made by its committed command. The routed ECO, whose second
@@ -234,6 +254,10 @@ sha256 df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050;
 `make views` writes the hand-off views from the same layout, and `make
 views-open` opened 19 of 19.
 
+Release 1.0 is rebuilt from its own commit: in a clean clone, `git
+checkout 3f3bc91` and `make signoff` at the default 8 threads. Later commits
+build another clock tree and so another layout.
+
 Closed in this release: setup, hold, slew, port buffers, clock trees and
 port registers, constraints and exceptions, DRC, LVS, routing, RTL
 correspondence, gate-level simulation, power and IR drop, coverage and
@@ -245,3 +269,25 @@ Open: the clock-mux simulation on the routed netlist, which the cells'
 rise and fall asymmetry fails (the low phase at the leaves is 23 to 33 ps
 short at SS), and the other items
 listed under Open items, none of which sign-off judges.
+
+## Release 1.1 (in progress)
+
+Changes since release 1.0, none of them yet taken to GDS:
+
+- Clock trees with two CKINVDCx12 inverters on every path and a repeater
+  that halves the pixel trunk (flow/clock_tree.py, TREE_INVERT and
+  TREE_REPEAT_UM; doc/plan.rst, section 13.2). At the tree stage on run
+  010's placement this tree read -19.0, -5.4 and -1.0 ps of distortion at
+  the pixel, core and bus leaves at SS, against -41.5, -23.9 and -15.7 ps
+  for release 1.0's tree, and predicts routed insertion of 344 ps
+  (clk_core) and 389 ps (pix_hi) and 61 ps of clk_core skew (run 011).
+- No fanout bound at global route.
+- Hold passes at FF and TT in func120, func60 and shift, each followed by
+  a setup reading at SS (flow/eco_setup_check.tcl).
+- The clock-mux simulation on the layout tables every stage's rise and
+  fall delay (stage_table.txt) and measures a register behind a clock gate
+  in the core and pixel domains; `make tree-judge` runs it and the layout
+  targets on a tree-stage database.
+
+Open before release 1.1: `make signoff` from an empty build folder on
+these changes, then `signoff run signoff/ink_compositor.toml --release`.
