@@ -185,7 +185,7 @@ run 010) about -12.7 ps routed against -33.2 ps. It predicts a routed
 clk_core skew of 61.4 ps, pixel skew of 64.5 ps, and insertion of 344.4 ps
 (clk_core) and about 389 ps (pix_hi) and 391 ps (pix_lo), inside every
 target. Run 8's tree is therefore the flow's default from commit
-FLOWCOMMIT, and the layout is to be rebuilt with it as release 1.1.
+5a9df19, and the layout is to be rebuilt with it as release 1.1.
 
 Until that rebuild is signed off, release 1.0's layout (run 010, commit
 3f3bc91) stands, and the clock-mux simulation on the layout stays in

@@ -26,5 +26,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold   Overflow  D
 008    673a7e5 / 8254f27           signoff   +0.2     0       -9.8   0         2      100,263      008_floorplan_trees.rst
 009    673a7e5 / a04a0ce           signoff   +1.0     0       -8.5   0         0      102,918      009_port_buffers_eco.rst
 010    673a7e5 / 0760f51           signoff   +1.1     0       +7.7   0         0      102,954      010_hold_eco.rst
-011    673a7e5 / FLOWCOMMIT    tree      -        -       -      -         -      -            011_duty_cycle.rst
+011    673a7e5 / 5a9df19           tree      -        -       -      -         -      -            011_duty_cycle.rst
 =====  ==========================  ========  =======  ======  =====  ========  =====  ===========  ==========
