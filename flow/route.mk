@@ -70,6 +70,7 @@ export ECO_PAD_SITES        ?= 1
 export ECO_ROUTE_ATTEMPTS   ?= 0
 export ECO_HOLD_PASSES      ?= shift:fast func120:fast func60:fast shift:typical func120:typical func60:typical
 export ECO_HOLD_SETUP_LOSS_PS ?= 0
+export ECO_HOLD_SETUP_FLOOR_PS ?= 0
 export ECO_HOLD_PASS_MARGIN_PS ?= 6
 export ECO_HOLD_ROUTE_ATTEMPTS ?= 3
 export ECO_TYPICAL_LIBS     := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
@@ -101,6 +102,7 @@ ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_LAST ECO_SPLIT_BUFFER 
              VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
              DROUTE_END_ITERATION
 ECO_HOLD_ENV := $(ROUTE_ENV) ECO_HOLD_PASSES ECO_HOLD_PASS_MARGIN_PS ECO_HOLD_ROUTE_ATTEMPTS ECO_HOLD_SETUP_LOSS_PS \
+             ECO_HOLD_SETUP_FLOOR_PS \
              ECO_PAD_SITES DROUTE_END_ITERATION SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER FREE_SCAN_ENABLE_MODES \
@@ -205,9 +207,12 @@ eco: route
 #
 # A pass at FF reads setup at FF only, so after every pass that changed the
 # layout, setup at SS in MAIN_MODE is read in a session of its own
-# (flow/eco_setup_check.tcl), and a pass that lowers it by more than
-# ECO_HOLD_SETUP_LOSS_PS is rejected: its database is dropped and the next
-# pass starts from the one before it.
+# (flow/eco_setup_check.tcl). A pass that lowers it by more than
+# ECO_HOLD_SETUP_LOSS_PS to below ECO_HOLD_SETUP_FLOOR_PS is rejected: its
+# database is dropped and the next pass starts from the one before it. A
+# shift pass that added two buffers on release 1.0's layout moved the
+# reading from 1.12 to 0.98 ps through extraction alone, so a loss that
+# leaves setup met is kept.
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
@@ -227,7 +232,8 @@ eco_hold: eco
 	              fi; \
 	              after=$$(setup_at_ss $$output); \
 	              [ -n "$$after" ] || { echo "eco hold: no setup reading of $$output"; exit 1; }; \
-	              if awk -v a=$$after -v b=$$setup -v loss=$(ECO_HOLD_SETUP_LOSS_PS) "BEGIN { exit !(a < b - loss) }"; then \
+	              if awk -v a=$$after -v b=$$setup -v loss=$(ECO_HOLD_SETUP_LOSS_PS) -v floor=$(ECO_HOLD_SETUP_FLOOR_PS) \
+	                   "BEGIN { exit !(a < b - loss && a < floor) }"; then \
 	                echo "eco hold: pass $$step rejected, setup at SS $$after ps against $$setup ps"; \
 	                rm -f $(FLOW_DIR)/$$output.odb $(FLOW_DIR)/$$output.spef; \
 	              else \

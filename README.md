@@ -149,13 +149,19 @@ the layout targets of tests/layout (skew, insertion delay and Gray spread
 at SS, TT and FF in func120 and func60, SLVT share, utilization), the scan
 shift simulation on the routed database, the four-state reset simulation,
 the clock-mux switching simulation with cell models and the same on the
-routed netlist with SDF delays at SS and FF (tests/clock_mux_layout). The
-stages of runs 009 and 010 that were timed at 8 threads took: detailed
-routing 29.5 minutes, the routed ECO's two passes 44.4 and 41.3 minutes of
-routing after their repairs, the hold ECO 19.2 minutes, and the checks
-after the layout 35.7 minutes side by side. A whole `make signoff` from an
-empty build folder has not been timed by this project; the stages above
-say it takes well over four hours. FLOW_DIR names the run folder, and
+routed netlist with SDF delays at SS and FF (tests/clock_mux_layout).
+`make signoff` from an empty build folder in a clean clone of release 1.0
+(3f3bc91) at 8 threads ran synthesis 94 s, floorplan and power grid 95 s,
+scan 39 s, global placement 1,198 s, detailed placement 61 s, clock trees
+450 s, global routing with repair 2,766 s and detailed routing 2,179 s,
+115 minutes in all to a routed layout, while other jobs shared the
+machine. Its routed ECO was then killed when the machine ran out of memory
+(another layout job was running beside it), so the later stages have only
+the times of runs 009 and 010: the routed ECO's two passes took 44.4 and
+41.3 minutes of routing after their repairs, the hold ECO 19.2 minutes,
+and the checks after the layout 35.7 minutes side by side. A whole run
+therefore takes about five hours, and needs about 21 GB of memory in the
+routed ECO. FLOW_DIR names the run folder, and
 SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off run at the same one.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and
 FF, the netlist with and without physical cells, SPEF and the SDC of each
@@ -200,8 +206,13 @@ project's own. These items stay open or listed:
   input paths where sign-off had one miss (runs/010_hold_eco.rst). The
   flow now runs it at FF and TT in all three modes and reads setup at SS
   after each pass that changed the layout, rejecting one that lowers it.
-  On release 1.0's final layout that reading gave +1.12 ps, sign-off's
-  +1.1 ps; the passes have not yet run on a full layout.
+  On a copy of release 1.0's hold-repaired layout that reading gave
+  +1.12 ps (sign-off's +1.1 ps), a shift pass at FF added two buffers and
+  moved it to +0.98 ps, and the loop dropped that pass when made to reject
+  any change (runs/011_duty_cycle/hold_passes_test.txt). Since extraction
+  alone moves the reading by tenths of a ps, a pass is rejected only when
+  it leaves setup at SS below zero and below its value before the pass.
+  The passes have not yet run in a full build.
 - The three-corner ECO passes choose the port budgets' reference register
   over all corners at once, and a shift pass there read 590 hold misses at
   FF that a one-corner reading did not see (run 009); shift hold is
@@ -210,10 +221,13 @@ project's own. These items stay open or listed:
   small buffers, cost about 330 ps of setup before repair, and left 281
   scan_en pins over the slew limit, which the routed ECO repaired. Release
   1.0's layout comes from it; the flow no longer sets it.
-- A full `make` from synthesis in one go, from an empty build folder, has
-  not been run on flow 0760f51. The stages up to detailed routing are run
-  009's, each made by its committed command. The routed ECO, whose second
-  pass run 009 ran by hand, and the stages after it were run again by the
+- A full `make signoff` from an empty build folder has not been completed
+  by this project on release 1.0's commit. One run from a clean clone of
+  3f3bc91 reached the routed layout in one go (115 minutes, Test command
+  above) and was killed by memory exhaustion in the routed ECO. The
+  stages up to detailed routing of the signed layout are run 009's, each
+  made by its committed command. The routed ECO, whose second pass run
+  009 ran by hand, and the stages after it were run again by the
   committed commands in a copy of the run folder and gave byte-identical
   databases and a GDS that differs only in its date fields
   (runs/010_hold_eco.rst, Reproduction).
