@@ -47,20 +47,28 @@ if { $inversions % 2 } {
 foreach port_name $::env(CLOCK_PORT_BUFFERS) {
     set port_net [[$block findBTerm $port_name] getNet]
     set loads [$port_net getITerms]
-    set driven $port_net
+    set buffers [list]
+    set outputs [list]
     for { set index 0 } { $index < [llength $chain] } { incr index } {
         set last [expr { $index == [llength $chain] - 1 }]
         set name [expr { $last ? "clock_port_buffer_$port_name" : "clock_port_buffer_${port_name}_$index" }]
-        set buffer [odb::dbInst_create $block [lindex $chain $index] $name]
+        lappend buffers [odb::dbInst_create $block [lindex $chain $index] $name]
         set output [odb::dbNet_create $block [expr { $last ? "${port_name}_buffered" : "${name}_out" }]]
         $output setSigType CLOCK
+        lappend outputs $output
+    }
+
+    # The loads move before the chain is connected, the order that the
+    # single buffer of release 1.0 used, which keeps its placement.
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect [lindex $outputs end]
+    }
+    set driven $port_net
+    foreach buffer $buffers output $outputs {
         [$buffer findITerm A] connect $driven
         [$buffer findITerm Y] connect $output
         set driven $output
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $driven
     }
 }
 

@@ -187,6 +187,11 @@ clk_core skew of 61.4 ps, pixel skew of 64.5 ps, and insertion of 344.4 ps
 target. Run 8's tree is therefore the flow's default from commit
 5a9df19, and the layout is to be rebuilt with it as release 1.1.
 
+The flow's placement stays release 1.0's: global placement at flow
+b571804 with the corrected port-buffer order, from run 010's scan
+database, wrote a 4_1_global.odb byte-identical to run 010's, so run 8's
+tree stage is the one that the rebuild starts from.
+
 Until that rebuild is signed off, release 1.0's layout (run 010, commit
 3f3bc91) stands, and the clock-mux simulation on the layout stays in
 signoff/pending with run 010's figures. The NAND mux and the inverter pair

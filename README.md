@@ -36,7 +36,7 @@ every mode with a setup check at SS after each pass. That flow has not yet
 been taken to GDS (Release 1.1 below). The RTL is frozen at commit 673a7e5
 (run 006).
 
-Run 009 took it to GDS with the flow of commit a04a0ce, routed ECO
+Run 009 took the frozen RTL to GDS with the flow of commit a04a0ce, routed ECO
 included, and run 010 added the one-corner hold ECO of commit 0760f51 on
 that routed layout: 86,114 cells synthesized, 102,954 placed and routed
 cells without fill (taps and macros included), a 164.00 x 328.05 um die
