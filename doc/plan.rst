@@ -789,8 +789,10 @@ tree misses by 33 ps.
 Insertion and skew are judged at the tree stage by the offsets that run
 010 showed from its tree stage to its routed layout, read the same way:
 15.1 ps less insertion on clk_core, 56.1 ps less on the pixel tree (38.4 ps
-of it from the SLVT swap) and 20.1 ps more clk_core skew. Run 8 predicts
-344 ps of clk_core insertion, 389 ps on pix_hi and 61 ps of clk_core skew.
+of it from the SLVT swap) and 20.1 ps more clk_core skew. Routed and read
+against run 010 at the same stage, the tree kept insertion 4 to 6 ps lower
+and clk_core skew 5.0 ps higher, and the pixel leaf read -17.6 ps against
+-39.2 ps (run 011).
 
 14. Test
 ========

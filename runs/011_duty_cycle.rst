@@ -188,7 +188,7 @@ target. Run 8's tree is therefore the flow's default from commit
 5a9df19, and the layout is to be rebuilt with it as release 1.1.
 
 The flow's placement stays release 1.0's: global placement at flow
-b571804 with the corrected port-buffer order, from run 010's scan
+b165eaf, whose port-buffer chain connects in release 1.0's order, from run 010's scan
 database, wrote a 4_1_global.odb byte-identical to run 010's, so run 8's
 tree stage is the one that the rebuild starts from.
 
@@ -199,11 +199,44 @@ of attempt 3 are not in the RTL or the default flow; the flow keeps them as
 options (CLOCK_PORT_BUFFER_CELL as a chain, CLOCK_MUX_SLVT_STAGE), and
 ``make tree-judge`` judges the next change the same way.
 
+Routed check of run 8
+=====================
+
+Run 8's tree was routed at 8 threads by the flow's global and detailed
+routing stages (no fanout bound at global route, 0 violations after
+detailed routing, 45 and 46 minutes), and compared with run 010's own
+6_2_route database at the same stage, before the routed ECO and before
+finish swaps the mux cells to SLVT. Both were read with their extracted
+parasitics (route_8_*.txt, route_ref_*.txt):
+
+=========================  ==============  ==============
+Figure (SS unless FF)      run 010         run 8
+=========================  ==============  ==============
+pixel leaf R - F           -39.17          -17.64
+pixel gated leaf R - F     -36.08          -15.12
+core leaf R - F            -23.81          -5.96
+core gated leaf R - F      -20.63          -2.61
+bus leaf R - F             -15.81          -1.62
+pixel leaf R - F, FF       -19.29          -3.42
+core leaf R - F, FF        -10.41          +0.94
+clk_core skew              57.8            62.8
+pixel skew (pix_hi)        67.1            67.4
+clk_core insertion         347.7           343.7
+pix_hi / pix_lo insertion  428.5 / 432.1   422.4 / 426.1
+=========================  ==============  ==============
+
+At this stage the worst node's distortion is 55% lower, clk_core skew is
+5.0 ps higher and insertion 4 to 6 ps lower. Run 010 went from these
+figures to 59.0 ps of clk_core skew and 333.3 ps and 390.1 ps of insertion
+at sign-off, so run 8's tree predicts about 64 ps, 329 ps and 384 ps, and a
+pixel leaf at about -11 ps once the mux cells are in SLVT (6.4 ps of the
+pixel mux path on run 010).
+
 Not done
 ========
 
-No attempt was routed, so every routed figure above is a prediction from
-run 010's offsets, which a different tree can change. The tree stage was
+Only run 8 was routed, and none went through the routed ECO, the hold
+passes or finish, so every sign-off figure above is a prediction. The tree stage was
 built at 4 threads where the release flow uses 8. Hold and setup after the
 tree were not compared between attempts. The slews on the measured paths
 stayed under 232 ps (attempt 2a's first H-tree stage), against Liberty's

@@ -293,8 +293,12 @@ Changes since release 1.0, none of them yet taken to GDS:
   TREE_REPEAT_UM; doc/plan.rst, section 13.2). At the tree stage on run
   010's placement this tree read -19.0, -5.4 and -1.0 ps of distortion at
   the pixel, core and bus leaves at SS, against -41.5, -23.9 and -15.7 ps
-  for release 1.0's tree, and predicts routed insertion of 344 ps
-  (clk_core) and 389 ps (pix_hi) and 61 ps of clk_core skew (run 011).
+  for release 1.0's tree. Routed by the flow (global and detailed
+  routing only, 0 violations), it read -17.6, -6.0 and -1.6 ps against
+  -39.2, -23.8 and -15.8 ps for run 010 at the same stage, 5.0 ps more
+  clk_core skew and 4 to 6 ps less insertion, which predicts about 64 ps of
+  skew, 329 ps (clk_core) and 384 ps (pix_hi) of insertion and about
+  -11 ps at the pixel leaf at sign-off (run 011).
 - No fanout bound at global route.
 - Hold passes at FF and TT in func120, func60 and shift, each followed by
   a setup reading at SS (flow/eco_setup_check.tcl).
