@@ -783,7 +783,7 @@ at the core leaf and -2 ps at the bus leaf at SS, and read -19.0, -5.4 and
 1.0's tree read the same way. The SLVT swap at finish takes a further
 6.3 ps off the pixel path. The mode-switch measure passes only at zero
 distortion, so the clock-mux simulation on the layout is expected to fail
-with this tree too, by about 13 ps at the pixel leaf where release 1.0's
+with this tree too, by about 11 to 13 ps at the pixel leaf where release 1.0's
 tree misses by 33 ps.
 
 Insertion and skew are judged at the tree stage by the offsets that run

@@ -130,10 +130,9 @@ also fail on bounds one cycle short); once placement has passed, `signoff
 run --early` on the placed database, the scan shift simulation, the
 floorplan and scan check and the placement timing reports. `.ci/run`
 installs what it needs and runs it with an empty HOME. On a clean checkout
-it took 24.9 minutes at commit 1ef23bb (9 of 9 steps passed) while a
-routed ECO at 8 threads shared the machine, and 22.9 minutes alone at
-a3debe3; the flow through placement takes about 18 to 22 of them, which
-is why CI stays above its 20-minute aim.
+it took 23.1 minutes at commit 78cdc02 with the machine to itself (9 of 9
+steps passed); the flow through placement takes about 18 to 22 of them,
+which is why CI stays above its 20-minute aim.
 
 The routed layout and its sign-off come from
 
@@ -195,7 +194,7 @@ project's own. These items stay open or listed:
   this step. Run 011 tabled the distortion stage by stage and judged three
   changes at the tree stage: trunk repeaters, inverting stages and
   inverting pairs in the muxes. The tree with two inverters on every path
-  is the flow's default now and predicts about 13 ps at the pixel leaf on
+  is the flow's default now and predicts about 11 to 13 ps at the pixel leaf on
   the routed layout; the measure passes only at zero, so this item is
   expected to stay open after the rebuild. The mux pairs are not used:
   they need a new placement, whose clk_core skew read 62 ps at the tree
