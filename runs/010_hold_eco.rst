@@ -126,7 +126,39 @@ Release
 from a clean checkout of 3f3bc91, which holds the figures that ``make
 signoff`` recorded at ac55131, ended in SIGNOFF PASS with 29 checks
 passed, the 19 recorded figures matching (010_hold_eco/release.txt). That
-commit is release 1.0.
+commit is release 1.0. A first release run at ac55131 had compared against
+run 009's record and also passed. The GDS judged has sha256
+df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050.
+
+With the ``clock_mux_layout`` row in signoff/pending, the same release run
+from a clean checkout of 489d674 (empty HOME) again ended in SIGNOFF PASS
+with 29 checks passed, the 19 figures matching and the release flag set
+(010_hold_eco/release_pending_row.txt). The tool judges only rows whose
+keys name its own checks, so a row with the project's own key neither
+blocks the release nor appears in its report; the item is held open by the
+README and by signoff/pending. A first release run from a working tree was
+discarded because the RTL in that tree changed while it ran.
+
+Release 1.0 is rebuilt from its own commit: in a clean clone, ``git
+checkout 3f3bc91`` and ``make signoff`` at the default 8 threads. Later
+commits build another clock tree and so another layout.
+
+Rebuild from an empty build folder
+==================================
+
+``make signoff`` from an empty build folder in a clean clone of 3f3bc91 at
+8 threads ran synthesis 94 s, floorplan and power grid 95 s, scan 39 s,
+global placement 1,198 s, detailed placement 61 s, clock trees 450 s,
+global routing with repair 2,766 s and detailed routing 2,179 s: 115
+minutes to a routed layout, while other jobs shared the machine. Its
+routed ECO was killed after 36 minutes when the machine ran out of memory
+(another layout job ran beside it), so the later stages have only the
+times of runs 009 and 010: the routed ECO's two passes took 44.4 and 41.3
+minutes of routing after their repairs, the hold ECO 19.2 minutes and the
+checks after the layout 35.7 minutes side by side. A whole run on this
+flow therefore takes about five hours and about 21 GB of memory in the
+routed ECO. A full ``make signoff`` on release 1.0's commit has not been
+completed in one go.
 
 Reproduction
 ============
