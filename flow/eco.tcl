@@ -80,6 +80,15 @@ global_route -start_incremental
 if { $repair_setup } {
     set test_ports [get_ports $::env(REPAIR_TEST_PORTS)]
     unset_case_analysis $test_ports
+    # A net that repair_design touches is judged by its placement estimate
+    # from then on. In run 012 it put a second BUFx24 beside the repeater of
+    # a net whose routed wire runs 37 um on the lower layers to 108 loads,
+    # read its slew as met, and the routed net again gave 357 ps at the far
+    # loads. Slow nets are therefore split first, by their extracted wires,
+    # and once more after repair_design.
+    if { $::env(ECO_SPLIT) } {
+        eco_split_slow_nets $::env(ECO_SPLIT_BUFFER)
+    }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     if { $::env(ECO_SPLIT) } {
         eco_split_slow_nets $::env(ECO_SPLIT_BUFFER)

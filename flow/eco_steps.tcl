@@ -238,6 +238,7 @@ proc eco_split_slow_nets { cell } {
         }
     }
     set count 0
+    set index 0
     dict for {net_name loads} $groups {
         set net [$block findNet $net_name]
         set driver ""
@@ -262,8 +263,13 @@ proc eco_split_slow_nets { cell } {
         set x [expr { round(($driver_x + $sum_x / [llength $loads]) / 2.0) }]
         set y [expr { round(($driver_y + $sum_y / [llength $loads]) / 2.0) }]
 
-        set buffer [odb::dbInst_create $block $master eco_slew_buffer_$count]
-        set split [odb::dbNet_create $block eco_slew_net_$count]
+        # Names stay unique across calls and passes.
+        while { [$block findInst eco_slew_buffer_$index] != "NULL"
+                || [$block findNet eco_slew_net_$index] != "NULL" } {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master eco_slew_buffer_$index]
+        set split [odb::dbNet_create $block eco_slew_net_$index]
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $split
@@ -272,7 +278,7 @@ proc eco_split_slow_nets { cell } {
         [$buffer findITerm Y] connect $split
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts "eco: [llength $loads] loads of $net_name behind eco_slew_buffer_$count"
+        puts "eco: [llength $loads] loads of $net_name behind eco_slew_buffer_$index"
         incr count
     }
     return $count

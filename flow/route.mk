@@ -60,16 +60,16 @@ export SLEW_MARGIN_PCT      ?= 20
 export ANTENNA_DIODE        ?=
 export DROUTE_END_ITERATION ?= 64
 export ECO_REPAIR           ?= 1
-export ECO_PASSES           ?= $(MAIN_MODE) $(MAIN_MODE)
-export ECO_SPLIT_LAST       ?= 1
+export ECO_PASSES           ?= $(MAIN_MODE) $(MAIN_MODE) $(MAIN_MODE)
+export ECO_SPLIT_FROM       ?= 2
 export ECO_SPLIT_BUFFER     ?= BUFx6f_ASAP7_75t_L
 export ECO_SETUP_MARGIN_PS  ?= 5
 export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
 export ECO_PAD_SITES        ?= 1
-export ECO_ROUTE_ATTEMPTS   ?= 0
+export ECO_ROUTE_ATTEMPTS   ?= 0 3
 export ECO_HOLD_PASSES      ?= shift:fast func120:fast func60:fast shift:typical func120:typical func60:typical
-export ECO_HOLD_SETUP_LOSS_PS ?= 0
+export ECO_HOLD_SETUP_LOSS_PS ?= 1
 export ECO_HOLD_SETUP_FLOOR_PS ?= 0
 export ECO_HOLD_PASS_MARGIN_PS ?= 6
 export ECO_HOLD_ROUTE_ATTEMPTS ?= 3
@@ -97,7 +97,7 @@ ROUTE_SDC  = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DI
 ROUTE_ENV := MAIN_MODE PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS REPAIR_TEST_PORTS \
              FREE_SCAN_ENABLE_MODES SHIFT_CLOCK CLOCK_WIRE_LAYER HOLD_MARGIN_PS \
              HOLD_MAX_BUFFER_PCT HOLD_MODE SCAN_BALANCE_PS SCAN_BALANCE_STEP_PS SCAN_BALANCE_BUFFER
-ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_LAST ECO_SPLIT_BUFFER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_FROM ECO_SPLIT_BUFFER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
              ECO_SLEW_MARGIN_PCT ECO_PAD_SITES ECO_ROUTE_ATTEMPTS ECO_TYPICAL_LIBS \
              VT_SWAP_ROUNDS VT_SWAP_MAX_PCT \
              DROUTE_END_ITERATION
@@ -175,19 +175,37 @@ route: groute
 # eco_hold below: a shift pass here read 590 hold misses at FF in its
 # three-corner session where a one-corner reading found none, and its
 # routing, with every wire removed, did not converge in run 009.
+#
+# ECO_ROUTE_ATTEMPTS gives each pass its routing, the last value serving the
+# later passes: 0 removes every signal wire before detailed routing, a count
+# keeps the wires of the nets that the pass did not touch (eco_steps.tcl).
+# The first pass adds a few hundred cells and routes everything again. In
+# run 012 a second pass that also removed every wire for 32 cells moved
+# setup at SS from +2.0 to -10.4 ps and left 46 pins over the slew limit
+# on two nets (45 loads of one repeater's net, and one single-load net), so
+# later passes keep the untouched wires, and a third pass repairs what the
+# second one's routing leaves; a pass that finds nothing to repair routes
+# nothing.
+# Slow nets are split from pass ECO_SPLIT_FROM on (0: never).
 eco: route
 	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
 	  -- sh -c 'passes="$(if $(filter 1,$(ECO_REPAIR)),$(ECO_PASSES),$(MAIN_MODE))"; \
-	            input=6_2_route; pass=0; last=$$(echo $$passes | wc -w); \
+	            input=6_2_route; pass=0; \
 	            for mode in $$passes; do \
 	              pass=$$((pass + 1)); output=6_3_eco_$$pass; \
 	              setup=0; [ "$$mode" = "$(MAIN_MODE)" ] && setup=1; \
-	              split=0; [ $$pass -eq $$last ] && split=$(ECO_SPLIT_LAST); \
+	              split=0; [ $(ECO_SPLIT_FROM) -gt 0 ] && [ $$pass -ge $(ECO_SPLIT_FROM) ] && split=1; \
+	              attempts=; index=0; \
+	              for value in $(ECO_ROUTE_ATTEMPTS); do \
+	                index=$$((index + 1)); [ $$index -le $$pass ] && attempts=$$value; \
+	              done; \
+	              [ -n "$$attempts" ] || { echo "eco: ECO_ROUTE_ATTEMPTS is empty"; exit 1; }; \
+	              echo "eco: pass $$pass in $$mode, route attempts $$attempts, split $$split"; \
 	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_SPLIT=$$split ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	                $(OPENROAD) flow/eco.tcl || exit 1; \
+	                ECO_ROUTE_ATTEMPTS=$$attempts $(OPENROAD) flow/eco.tcl || exit 1; \
 	              input=$$output; \
 	            done; \
 	            mv $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_3_eco.odb && \
@@ -212,7 +230,13 @@ eco: route
 # database is dropped and the next pass starts from the one before it. A
 # shift pass that added two buffers on release 1.0's layout moved the
 # reading from 1.12 to 0.98 ps through extraction alone, so a loss that
-# leaves setup met is kept.
+# leaves setup met is kept. In run 012, with setup at SS already at -10.43
+# ps before the passes, a shift pass at FF that mended two endpoints at
+# -1.3 ps moved it to -10.47 ps and was rejected, leaving a sure hold miss
+# for 0.04 ps of setup. A loss of up to 1 ps is therefore kept: finish's
+# threshold swaps, which keep every wire, follow and repair setup at SS
+# (on run 012's ECO database one swap session took it from -10.4 to
+# +0.3 ps).
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
