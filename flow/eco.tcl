@@ -82,12 +82,15 @@ if { $repair_setup } {
     unset_case_analysis $test_ports
     # A net that repair_design touches is judged by its placement estimate
     # from then on. In run 012 it put a second BUFx24 beside the repeater of
-    # a net whose routed wire runs 37 um on the lower layers to 108 loads,
-    # read its slew as met, and the routed net again gave 357 ps at the far
-    # loads. Slow nets are therefore split first, by their extracted wires,
-    # and once more after repair_design.
-    if { $::env(ECO_SPLIT) } {
-        eco_split_slow_nets $::env(ECO_SPLIT_BUFFER)
+    # a net whose 108 loads spread over 37 um below it, read its slew as
+    # met, and the routed net again gave 357 ps at the far loads. Slow nets
+    # are therefore split first, by their extracted wires, and once more
+    # after repair_design. A split leaves the estimator's parasitics stale
+    # (EST-0104 in repair_design), so they are estimated and read again, as
+    # after the swaps.
+    if { $::env(ECO_SPLIT) && [eco_split_slow_nets $::env(ECO_SPLIT_BUFFER)] > 0 } {
+        estimate_parasitics -placement
+        eco_read_spef [flow_path $::env(ECO_INPUT).spef]
     }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     if { $::env(ECO_SPLIT) } {

@@ -27,4 +27,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold    Overflow  
 009    673a7e5 / a04a0ce           signoff   +1.0     0       -8.5    0         0      102,918      009_port_buffers_eco.rst
 010    673a7e5 / 0760f51           signoff   +1.1     0       +7.7    0         0      102,954      010_hold_eco.rst
 011    673a7e5 / 5a9df19           tree      -        -       -       -         -      -            011_duty_cycle.rst
+012    673a7e5 / 53b9a15           eco       -10.4    -       +7.3    0         0      -            012_release_11_rebuild.rst
 =====  ==========================  ========  =======  ======  ======  ========  =====  ===========  ==========

@@ -25,9 +25,9 @@ passed by `make signoff`, and 29 with the release bars by `signoff run
 --release` (runs/010_hold_eco.rst). The design is not signed off on one
 item of the project's own, the clock-mux simulation on the routed netlist
 (Open items), which stands in signoff/pending as `clock_mux_layout`.
-Release 1.1, with a new clock tree, is being built (Release 1.1 below).
-The figures below are run 010's, from release 1.0's layout, unless a row
-says otherwise. The RTL is frozen at 673a7e5 (run 006).
+Release 1.1, with a new clock tree, is not built yet: its rebuild (run
+012) stopped at the routed ECO (Releases below). The figures below are run
+010's, from release 1.0's layout, unless a row says otherwise. The RTL is frozen at 673a7e5 (run 006).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -98,6 +98,9 @@ times and stage targets are in the run records (runs/index.rst).
 
 ## Open items
 
+- Release 1.1 has not been built: run 012 stopped at the routed ECO, so
+  the new tree's figures after detailed routing are predictions
+  (runs/012_release_11_rebuild.rst).
 - Clock-mux switching on the routed netlist (`clock_mux_layout` in
   signoff/pending): every switch is clean, but the clock cells delay a fall
   more than a rise, so the low phase at the leaves is 23 to 33 ps short at
@@ -139,11 +142,19 @@ times and stage targets are in the run records (runs/index.rst).
   Rebuild it from its own commit (clean clone, `git checkout 3f3bc91`,
   `make signoff`); later commits build another clock tree. Its release
   runs are in runs/010_hold_eco.rst.
-- Release 1.1 (being built): clock trees with two CKINVDCx12 inverters on
+- Release 1.1 (not built): clock trees with two CKINVDCx12 inverters on
   every path and a repeater on the pixel trunk (doc/plan.rst, section
   13.2), no fanout bound at global route, and hold passes at FF and TT in
   every mode. Run 011 predicts about -11 ps at the pixel leaf, 64 ps of
-  clk_core skew and 329 / 384 ps of insertion.
+  clk_core skew and 329 / 384 ps of insertion. A clean-clone `make
+  signoff` of 53b9a15 (run 012) repeated runs 010 and 011 byte for byte
+  up to detailed routing (131 minutes), and its routed ECO, whose second
+  pass routed every wire again, ended at -10.4 ps of setup at SS with 46
+  pins over the slew limit, 45 of them on one net whose loads spread
+  over 37 um below its repeater. The ECO's later passes now keep the wires
+  that they do not touch, split such nets by their extracted wires before
+  repair, and a third pass repairs what the second leaves; the rebuild
+  restarts from the ECO stage (runs/012_release_11_rebuild.rst).
 
 ## Documents
 
