@@ -88,7 +88,7 @@ detail_place: stitch
 timing-%: detail_place
 	@MODE=$* $(STAMP) timing_$* --dir $(FLOW_DIR) --after detail_place \
 	  --inputs flow/timing_report.tcl $(TIMING_TCL) $(SDC_DIR)/$*.sdc $(wildcard $(SDC_DIR)/*.tcl) \
-	  --env MODE FREE_SCAN_ENABLE_MODES SHIFT_CLOCK \
+	  --env MODE SHIFT_CLOCK \
 	  --outputs $(FLOW_DIR)/reports/timing_$*.rpt \
 	  -- $(OPENROAD) flow/timing_report.tcl
 

@@ -79,8 +79,15 @@ set_output_delay {*}$bus_edge -max 2000 $bus_outputs
 set_output_delay {*}$bus_edge -min    0 $bus_outputs
 
 # released on an hclk edge by the system
-set_input_delay  {*}$bus_edge -max 1800 [get_ports hresetn]
+set_input_delay  {*}$bus_edge -max 2000 [get_ports hresetn]
 set_input_delay  {*}$bus_edge -min    0 [get_ports hresetn]
+
+# hresetn forces ahb_hreadyout high without an edge. Its fall is asserted
+# without regard to hclk and is sampled by no component, since each one is
+# in reset from the first edge that sees it, and its rise cannot move the
+# output, since the ready register is set by then. The port to port path
+# therefore has no setup check, and keeps its hold check.
+set_false_path -setup -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 
 # ----------------------------------------------------------------------------
 #  Base and composited pixels
@@ -181,10 +188,11 @@ set pixel_to_bus [get_cells {
 set_max_delay 700 -ignore_clock_latency -from [get_clocks $pixel_clock] -to $pixel_to_bus
 set_false_path -hold                    -from [get_clocks $pixel_clock] -to $pixel_to_bus
 
-# Bus to core: reset synchronizer and the margin and command request
-# toggles, whose sources are asynchronous to the core.
+# Bus to core: reset synchronizer, the margin and command request toggles
+# and the pool event acknowledge, whose sources are asynchronous to the core.
 set bus_to_core [get_cells {
   u_bus_ok_core.sync_meta*
+  u_pool_seen_sync.sync_meta*
   u_cfg_bus_to_core.u_req_sync.sync_meta*
   u_cmd_bus_to_core.u_req_sync.sync_meta*
 }]

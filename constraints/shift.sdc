@@ -32,10 +32,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 #  Case analysis
 # ============================================================================
-# In scan shift the test muxes pass scan_clk, and clock gates and scan flops
-# take their scan inputs.
+# In scan shift the test muxes pass scan_clk. scan_en is timed as an input
+# rather than held at 1, because OpenSTA passes no clock edge through a clock
+# gate whose SE is held, and every register behind a gate would go untimed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints_dir environment.tcl]
 
@@ -48,7 +48,7 @@ source /opt/signoff/sdc.tcl
 
 set scan_edge [at_mean_arrival scan_clk]
 
-set shift_inputs  [get_ports -filter "direction == input" {seg_* ahb_* axiw_* axie_* base_* hresetn scan_in*}]
+set shift_inputs  [get_ports -filter "direction == input" {seg_* ahb_* axiw_* axie_* base_* hresetn scan_en scan_in*}]
 set shift_outputs [all_outputs]
 
 set_input_delay  {*}$scan_edge -max 5000 $shift_inputs
@@ -84,6 +84,7 @@ set shift_sync_inputs [get_pins {
   u_bus_ok_pixel.sync_meta*/D
   u_line_gray_sync.sync_meta*/D
   u_status_sync.sync_meta*/D
+  u_pool_seen_sync.sync_meta*/D
   u_blend_sync.sync_meta*/D
   u_*.u_req_sync.sync_meta*/D
   u_*.u_ack_sync.sync_meta*/D

@@ -22,16 +22,6 @@ proc read_built_sdc { mode } {
     set ::clock_tree_built 1
     read_mode_sdc $mode
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-
-    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-    # the scan enable is freed in shift and timed half a scan clock period
-    # before the edge.
-    if { [lsearch $::env(FREE_SCAN_ENABLE_MODES) $mode] >= 0 } {
-        unset_case_analysis [get_ports scan_en]
-        set shift_clock [get_clocks $::env(SHIFT_CLOCK)]
-        set_input_delay [expr { 0.5 * [get_property $shift_clock period] }] \
-            -clock $shift_clock [get_ports scan_en]
-    }
 }
 
 # ----------------------------------------------------------------------------

@@ -10,10 +10,9 @@
 # u_axi_stage_east.skid_data[51]/CLK at 327.4 ps), so the flow read
 # scan_in[14] to u_merge.pix1_q[4]/SI as +8.1 ps where sign-off read -8.5.
 #
-# Each pass here loads one corner, reads the extracted parasitics before the
-# constraints, and holds scan_en free while the constraints choose their
-# reference register, so that gated registers count towards the mean as they
-# do in sign-off. Hold is then repaired with ECO_HOLD_PASS_MARGIN_PS, the new
+# Each pass here loads one corner and reads the extracted parasitics before
+# the constraints, which choose their reference register as sign-off does.
+# Hold is then repaired with ECO_HOLD_PASS_MARGIN_PS, the new
 # cells are legalised, and only the nets whose pins changed are routed again:
 # every other wire stays as routed.
 #
@@ -60,49 +59,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 read_spef -corner $corner [flow_path $::env(ECO_INPUT).spef]
 
-# While the constraints are read in a mode of FREE_SCAN_ENABLE_MODES, a case
-# value on scan_en is not applied: with scan_en held at 1 OpenSTA passes no
-# clock edge through a clock gate, and the registers behind the gates would
-# drop out of the mean arrival. read_built_sdc then times scan_en as an
-# input, as every other stage does.
-proc hold_read_sdc { mode } {
-    set free [expr { [lsearch $::env(FREE_SCAN_ENABLE_MODES) $mode] >= 0 }]
-    if { $free } {
-        # The command is OpenSTA's, imported into the global namespace: both
-        # names lead to the replacement while the constraints are read.
-        set ::hold_skipped_cases 0
-        rename ::set_case_analysis ::hold_imported_set_case_analysis
-        rename ::sta::set_case_analysis ::sta::hold_real_set_case_analysis
-        interp alias {} ::set_case_analysis {} ::sta::set_case_analysis
-        proc ::sta::set_case_analysis { value pins } {
-            set scan_en [::get_ports scan_en]
-            set kept [list]
-            foreach object $pins {
-                if { $object eq $scan_en || $object eq "scan_en" } {
-                    incr ::hold_skipped_cases
-                } else {
-                    lappend kept $object
-                }
-            }
-            if { [llength $kept] > 0 } {
-                ::sta::hold_real_set_case_analysis $value $kept
-            }
-        }
-    }
-    set failed [catch { read_built_sdc $mode } message options]
-    if { $free } {
-        rename ::set_case_analysis {}
-        rename ::sta::set_case_analysis {}
-        rename ::sta::hold_real_set_case_analysis ::sta::set_case_analysis
-        rename ::hold_imported_set_case_analysis ::set_case_analysis
-        if { !$failed && $::hold_skipped_cases != 1 } {
-            flow_error "$mode: expected one case value on scan_en, found $::hold_skipped_cases"
-        }
-    }
-    return -options $options $message
-}
-
-hold_read_sdc $mode
+read_built_sdc $mode
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

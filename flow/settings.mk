@@ -81,7 +81,6 @@ export FP_TAP_DISTANCE       ?= 25
 # Repair buffers and resized cells stay in LVT and RVT, so that the SLVT share
 # is settled by synthesis alone.
 export MAIN_MODE            ?= func120
-export FREE_SCAN_ENABLE_MODES ?= shift
 export SHIFT_CLOCK          ?= scan_clk
 export REPAIR_TEST_PORTS    ?= scan_en test_mode
 export PLACE_DONT_USE       ?= $(SYNTH_DONT_USE) *_ASAP7_75t_SL

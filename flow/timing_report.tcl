@@ -10,17 +10,6 @@ load_stage 4_place.odb
 
 set mode $::env(MODE)
 read_mode_sdc $mode
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register untimed in shift. The scan enable is
-# freed there and timed like the other shift inputs, half a scan clock
-# period before the edge.
-if { [lsearch $::env(FREE_SCAN_ENABLE_MODES) $mode] >= 0 } {
-    unset_case_analysis [get_ports scan_en]
-    set shift_clock [get_clocks $::env(SHIFT_CLOCK)]
-    set_input_delay [expr { 0.5 * [get_property $shift_clock period] }] \
-        -clock $shift_clock [get_ports scan_en]
-}
 estimate_parasitics -placement
 check_constrained
 

@@ -57,7 +57,7 @@ views-spef: finish
 views-sdc-%: finish
 	@VIEW_KIND=sdc VIEW_MODE=$* $(STAMP) views_sdc_$* --dir $(FLOW_DIR) --after finish \
 	  --inputs $(VIEW_TCL) $(ROUTE_SDC) \
-	  --env VIEW_KIND VIEW_MODE FREE_SCAN_ENABLE_MODES SHIFT_CLOCK CLOCK_WIRE_LAYER \
+	  --env VIEW_KIND VIEW_MODE SHIFT_CLOCK CLOCK_WIRE_LAYER \
 	  --outputs $(VIEWS_DIR)/$(DESIGN_TOP)_$*.sdc -- $(OPENROAD) flow/views.tcl
 
 views-lib-%: finish

@@ -48,31 +48,8 @@ switch $::env(VIEW_KIND) {
         # parasitics are read first. An unloaded tree picks another register.
         read_spef [flow_path 6_final.spef]
 
-        # The flow's own reading, in which shift frees scan_en: with it held
-        # at 1, OpenSTA leaves every register behind a clock gate untimed.
         read_built_sdc $::env(VIEW_MODE)
-        set written [file join $views ${top}_$::env(VIEW_MODE).sdc]
-        write_sdc -no_timestamp $written
-
-        # In shift the reference register was chosen while scan_en was still
-        # held, over the ungated registers only. It is chosen again over every
-        # register, as sign-off does, and replaced in the written file because
-        # OpenSTA cannot replace a delay that has a reference pin.
-        if { [lsearch $::env(FREE_SCAN_ENABLE_MODES) $::env(VIEW_MODE)] >= 0 } {
-            set handle [open $written]
-            set text [read $handle]
-            close $handle
-            if { ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> held] } {
-                flow_error "no reference pin in $written"
-            }
-            set free [get_full_name [lindex [at_mean_arrival $::env(SHIFT_CLOCK)] end]]
-            set text [string map [list "-reference_pin \[get_pins {$held}\]" \
-                                      "-reference_pin \[get_pins {$free}\]"] $text]
-            set handle [open $written w]
-            puts -nonewline $handle $text
-            close $handle
-            puts "views: $::env(VIEW_MODE) port budgets count from $free, not $held"
-        }
+        write_sdc -no_timestamp [file join $views ${top}_$::env(VIEW_MODE).sdc]
     }
     timing {
         foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {

@@ -28,6 +28,7 @@ module ahb_regs
   input  logic                 pixel_ok,
   input  logic                 store_online,
   input  logic                 pool_event,
+  output logic                 pool_seen,
 
   // margin crossing
   output logic                 cfg_load,
@@ -424,7 +425,7 @@ module ahb_regs
   // ==========================================================================
   logic bus_unused;
 
-  assign hreadyout    = ready_q;
+  assign hreadyout    = ready_q | ~rst_n;  // hresetn can fall between edges
   assign hresp        = error_q;
   assign hrdata       = rdata_q;
   assign irq          = irq_q;
@@ -432,6 +433,7 @@ module ahb_regs
   assign cmd_data     = cmd_q;
   assign pal_data     = palette_q;
   assign blend_enable = ctrl_q[0];
+  assign pool_seen    = pool_seen_q;
 
   // every access is a word access
   assign bus_unused = ^{htrans[0], hsize, hburst, hprot, haddr[1:0], hwdata[31:30]};

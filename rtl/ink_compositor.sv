@@ -366,6 +366,7 @@ module ink_compositor
   // core status, core to bus
   logic       store_online;
   logic       pool_event;
+  logic       pool_seen;
   logic [1:0] status_bus;
 
   sync_bit #(.WIDTH(2)) u_status_sync (
@@ -407,6 +408,7 @@ module ink_compositor
     .pixel_ok     (pixel_ok_bus),
     .store_online  (status_bus[0]),
     .pool_event   (status_bus[1]),
+    .pool_seen    (pool_seen),
     .cfg_load     (cfg_load),
     .cfg_data     (cfg_data),
     .cfg_busy     (cfg_busy),
@@ -625,12 +627,28 @@ module ink_compositor
     .pool_exhausted  (pool_exhausted)
   );
 
-  // sticky pool event as a toggle, so the bus side sees every one
+  // Pool events cross as a toggle that moves again only after the bus side
+  // has sampled it, because drops can come closer than one hclk period and
+  // two moves between bus samples would cancel. Drops seen meanwhile are
+  // sent as one more move.
+  logic pool_seen_core;
+  logic pool_more;
+
+  sync_bit #(.WIDTH(1)) u_pool_seen_sync (
+    .clk (core_clk),
+    .d   (pool_seen),
+    .q   (pool_seen_core)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       pool_event <= 1'b0;
+      pool_more  <= 1'b0;
+    end else if (pool_event == pool_seen_core) begin
+      pool_event <= pool_event ^ (pool_exhausted | pool_more);
+      pool_more  <= 1'b0;
     end else if (pool_exhausted) begin
-      pool_event <= ~pool_event;
+      pool_more  <= 1'b1;
     end
   end
 

@@ -74,6 +74,7 @@ module seg_queue
   logic [LIMIT_W-1:0]        limit_q;
   logic signed [LIMIT_W-1:0] next_limit_q;
   logic                      lines_known_q;
+  logic                      parity_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,12 +83,14 @@ module seg_queue
       limit_q       <= '0;
       next_limit_q  <= '0;
       lines_known_q <= 1'b0;
+      parity_q      <= 1'b0;
     end else begin
       beam_valid_q  <= beam_valid;
       beam_q        <= beam_line;
       limit_q       <= LIMIT_W'(beam_line) + LIMIT_W'(margin);
       next_limit_q  <= LIMIT_W'(beam_line) - LIMIT_W'(frame_lines) + LIMIT_W'(margin);
       lines_known_q <= frame_lines != '0;
+      parity_q      <= frame_parity;
     end
   end
 
@@ -97,7 +100,8 @@ module seg_queue
   // The head is tested every cycle and the outcome is registered. It is acted
   // on in the next cycle only if the head and the frame parity are unchanged,
   // which keeps the test out of the insert path at the cost of one idle cycle
-  // after each change of head.
+  // after each change of head. The test takes the parity from the same cycle
+  // as the registered beam terms, because a frame start moves both at once.
   logic             head_current;
   logic             top_late;
   logic             bottom_late;
@@ -110,7 +114,7 @@ module seg_queue
   logic [ROW_W-1:0] test_cut;
   logic [ROW_W-1:0] test_rest;
 
-  assign head_current     = head.frame == frame_parity;
+  assign head_current     = head.frame == parity_q;
   assign top_late         = LIMIT_W'(head.top) < limit_q;
   assign bottom_late      = LIMIT_W'(head.bottom) < limit_q;
   assign beam_passed      = LINE_W'(head.bottom) < beam_q;
@@ -193,7 +197,7 @@ module seg_queue
       rest_q           <= '0;
     end else begin
       decided_q        <= valid_q[0] & !head_change;
-      decided_parity_q <= frame_parity;
+      decided_parity_q <= parity_q;
       send_q           <= test_send;
       split_q          <= test_split;
       defer_q          <= test_defer;

@@ -101,7 +101,14 @@ scheme = "synchroniser"
 from   = ["pool_event", "u_tiles.online"]
 to     = ["u_status_sync.sync_meta"]
 modes  = ["func120", "func60"]
-reason = "store online level and pool exhaustion toggle, each read by the bus side only after synchronization"
+reason = "store online level, and the pool event toggle, which moves again only once the bus side's sample of it has come back, so the bus side sees every move; both read by the bus side only after synchronization"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.pool_seen_q"]
+to     = ["u_pool_seen_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "pool event acknowledge, the bus side's last sample of the toggle, which the core compares with the toggle before it moves it again"
 
 [[crossing]]
 scheme = "synchroniser"
