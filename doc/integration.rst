@@ -116,8 +116,7 @@ covers when both pixel clocks run through it.
 
 The outside delay of each group of clocked ports is listed below for each
 mode. It is the largest delay allowed outside the block, counted from the
-mean clock arrival of section 3. The smallest is 0 ps, except for scan_en
-in shift, whose one delay of 5,000 ps serves both ways. In shift every
+mean clock arrival of section 3. The smallest is 0 ps. In shift every
 clocked port counts from scan_clk.
 
 =================================  ========  ==========  ==========  ==========
@@ -126,7 +125,7 @@ Ports                              Clock     func120     func60      shift
 seg_*, axiw_*, axie_*              clk_core  400 ps      400 ps      5,000 ps
 scan_in[11:0], scan_out[11:0]      clk_core  400 ps      400 ps      5,000 ps
 ahb_*, irq                         hclk      2,000 ps    2,000 ps    5,000 ps
-hresetn                            hclk      1,800 ps    1,800 ps    5,000 ps
+hresetn                            hclk      2,000 ps    2,000 ps    5,000 ps
 scan_in[12], scan_out[12]          hclk      1,800 ps    1,800 ps    5,000 ps
 base_*                             pixel     1,134 ps    2,270 ps    5,000 ps
 comp_*                             pixel     1,276 ps    2,551 ps    5,000 ps
@@ -136,10 +135,14 @@ test_mode                          none      held at 0   held at 0   held at 1
 =================================  ========  ==========  ==========  ==========
 
 The budgets assume a BUFx4_ASAP7_75t_R driving every input and 4 fF on
-every output. In shift, scan_en is timed as an input rather than held at 1
-by case analysis, because OpenSTA passes no clock edge through a clock gate
-whose SE is held at 1 and would leave every gated register untimed. The
-SDC views carry the budgets against a register clock pin of the block's
+every output. The shift constraints (constraints/shift.sdc) time scan_en as
+an input rather than holding it at 1 by case analysis, because OpenSTA
+passes no clock edge through a clock gate whose SE is held at 1 and would
+leave every gated register untimed. hresetn drives ahb_hreadyout high
+without waiting for an hclk edge, and that port-to-port path has no setup
+check in the functional modes (its hold check stays), because the fall of
+hresetn is sampled by no component and its rise leaves ahb_hreadyout high.
+The SDC views carry the budgets against a register clock pin of the block's
 netlist chosen at the mean arrival, so they hold for that netlist only.
 
 Sign-off also bounds every register on a port path to 44.4 ps from the
@@ -189,16 +192,17 @@ setup at SS.
 -------------------
 
 pix_sel_lo may change at any time, and both pixel clocks must run until
-the switch completes. Each side of the mux synchronizes its enable on the
-falling edges of its own clock. The old clock's enable falls at its second
-or third falling edge after the change, and the new clock's enable rises
-at its second or third falling edge after that, so a switch takes at most
-three periods of each clock (25.5 ns). The mux output stays low for at
-least one low phase of each clock across a switch, so no pulse is shorter
-than the faster clock's high phase. The pixel domain sees no edge
-meanwhile and pixels presented then are not sampled, so pix_sel_lo should
-change only between frames or during a pixel reset. The panel timing is
-fixed, so the pixel latency is 6 clocks in both modes.
+the switch completes. Outside a switch and the power-up reset, the
+unselected pixel clock may stop. Each side of the mux synchronizes its
+enable on the falling edges of its own clock. The old clock's enable falls
+at its second or third falling edge after the change, and the new clock's
+enable rises at its second or third falling edge after that, so a switch
+takes at most three periods of each clock (25.5 ns). The mux output stays
+low for at least one low phase of each clock across a switch, so no pulse
+is shorter than the faster clock's high phase. The pixel domain sees no
+edge meanwhile and pixels presented then are not sampled, so pix_sel_lo
+should change only between frames or during a pixel reset. The panel
+timing is fixed, so the pixel latency is 6 clocks in both modes.
 
 The switching has been simulated with the kit's cell models (shortest
 pulse 1,417.2 ps against the 1,417.2 ps high phase of pix_hi) and on the

@@ -96,7 +96,8 @@ all of the following hold for both:
 * no frame start has reached the core since its reset, so the beam is not
   valid (specification, section 5.2), and no bus command is outstanding;
 * the core is idle when the stream is offered, with the same tiles mapped;
-* every box keeps its tiles and stays inside the panel;
+* every box lies inside one tile row, short of its last row, and inside
+  the panel;
 * neither the lookup cache nor a write-back register holds a tile or word
   of the stream.
 
@@ -119,9 +120,12 @@ core_rst_n has no effect on them.
 base_* are sampled at every rising edge of the pixel clock. comp_* sampled
 at a rising edge carry the result of base_* sampled 6 rising edges earlier
 (section 9 of the specification), in both pixel modes. During a pixel reset
-comp_* are low. A line's first pair is the one sampled with the rising edge
-of base_de. Horizontal blanking must last at least 8 pixel clocks, so that
-the pipeline can read the first words of the next line.
+comp_* are low. comp_pix is free while comp_de is low. A line's first pair
+is the one sampled with the rising edge of base_de. Horizontal blanking must
+last at least 8 pixel clocks, so that the pipeline can read the first words
+of the next line. A line must last at least 272 pixel clocks, from one
+rising edge of base_hsync to the next, so that the next line is fetched in
+time (specification, section 8.1).
 
 5. Registers
 ============
@@ -133,7 +137,8 @@ The slave is AHB-Lite with a 4 KB map. NONSEQ and SEQ transfers are
 accepted, IDLE and BUSY are answered with a zero-wait OKAY. Every access is
 treated as a 32-bit word access at haddr[11:2]. Writes to read-only fields
 and unmapped addresses are ignored, and reads of unmapped addresses return
-0, with OKAY. An ERROR response takes two cycles, with hreadyout low in the
+0, with OKAY. A read returns the effect of a write whose data phase is its
+address phase. An ERROR response takes two cycles, with hreadyout low in the
 first. hreadyout is high during hresetn, and a transfer in the first cycle
 after its release is accepted.
 
@@ -149,9 +154,12 @@ Offset    Name           Access  Reset   Fields
 0x004     STATUS         RO/W1C  0       [0] POOL_EXHAUSTED (W1C), [1] STORE_ONLINE,
                                          [2] CMD_BUSY, [3] PALETTE_BUSY, [4] CORE_OK,
                                          [5] PIXEL_OK
-0x008     MARGIN         RW      4       [7:0] deadline margin in lines
+0x008     MARGIN         RW      4       [7:0] deadline margin in lines, less than
+                                         the frame's line count, and at least 9 at
+                                         the shortest line and 4 at the panel's
+                                         (specification, section 5.2)
 0x00C     RETIRE         RW      0       [12:0] tile index; a write retires the tile
-0x010     COMMIT         WO      -       [0] write 1 to commit the palette
+0x010     COMMIT         WO      -       [0] write 1 to commit the palette, reads 0
 0x040     PALETTE[0-15]  RW      0       [29:0] RGB of entry i at 0x040 + 4i
 0x800     DIRTY[0-255]   RO      -       word k at 0x800 + 4k holds bits 32(k mod 2)+31
                                          to 32(k mod 2) of bitmap word k / 2
@@ -177,18 +185,20 @@ write to RETIRE, core in reset              ERROR
 read of DIRTY, core in reset                ERROR
 write to RETIRE, a command outstanding      waits until the command is acknowledged
 read of DIRTY                               waits for any outstanding command, then
-                                            for its own result (ERROR if the core
-                                            enters reset meanwhile)
+                                            for its own result (ERROR if CORE_OK
+                                            falls first)
 write to MARGIN, a margin transfer          waits until the transfer is acknowledged
 outstanding, core out of reset
-write to PALETTE or COMMIT, a commit        waits until the commit is acknowledged
-outstanding, pixel domain out of reset
+write to PALETTE or COMMIT while a commit   waits until it is acknowledged
+or the palette sent again is outstanding,
+pixel domain out of reset
 ==========================================  ===========================================
 
 A retire write completes as soon as the command is sent, and CMD_BUSY shows
 that it is still outstanding. With the core or pixel domain in reset the
 margin or palette is kept on the bus side and sent when that domain leaves
-reset, and the write does not wait.
+reset, and the write does not wait. A write answered ERROR changes no
+register.
 
 5.4 Status around a pixel reset
 -------------------------------
@@ -206,7 +216,8 @@ times, and PALETTE_BUSY reads 1 while the two differ.
 
 The values read with no commit written are listed below. A bus cycle is
 named by the hclk edge that starts it, and a STATUS read returns the values
-of the cycle of its address phase.
+of the cycle of its address phase, together with the effect of a write that
+completes in that cycle.
 
 ========  ============  ===================================================
 PIXEL_OK  PALETTE_BUSY  Bus cycles
@@ -216,13 +227,14 @@ PIXEL_OK  PALETTE_BUSY  Bus cycles
 0         0             from the 2nd hclk edge after the reset takes effect
 0         1             from the 3rd hclk edge after the reset takes effect
                         to the 2nd hclk edge after the 2nd pixel clock edge
-                        that follows it, with the request in its second
-                        state
+                        that follows the reset taking effect, with the
+                        request in its second state
 1         0             from the 2nd hclk edge after the release takes
                         effect
 1         1             from the 3rd hclk edge after the release takes
                         effect to the 3rd hclk edge after the 3rd pixel
-                        clock edge that follows it
+                        clock edge that follows the 3rd hclk edge after the
+                        release
 ========  ============  ===================================================
 
 Every other cycle of the reset reads 0 for both bits, and PALETTE_BUSY
@@ -250,9 +262,10 @@ retire against spans of its tile            the retire waits until no span is in
                                             span is cleared with the slot, and every
                                             later span allocates a new slot
 fetcher against spans on one bank           spans first; the fetch waits at most 8
-                                            cycles, then spans stall. The fetch sees
-                                            write-back registers but not spans still
-                                            in the pipeline
+                                            cycles, then spans stall and at most two
+                                            forced write-back drains go first. The
+                                            fetch sees write-back registers but not
+                                            spans still in the pipeline
 palette write against a pending commit      the write waits for the acknowledge, so
                                             the commit carries the palette as it was
                                             when COMMIT was written
@@ -263,4 +276,6 @@ split against insertion                     the re-insertion has the insertion p
                                             and the segment offered waits a cycle
 two commits before a frame start            the later one is shown
 retire of an unmapped tile                  acknowledged with no effect
+W1C of POOL_EXHAUSTED against a pool        the bit stays set
+event in the same bus cycle
 ==========================================  ===========================================

@@ -88,15 +88,21 @@ functional clock stopped and scan_clk low.
 ---------
 
 No generated clock is created on a mux output. The selected clock
-propagates through the mux, which is fixed by case analysis.
+propagates through the mux, which is fixed by case analysis. The modes are
+listed below.
 
 ==========  ============================================  ============================
 Mode        Case analysis                                 Clocks timed
 ==========  ============================================  ============================
 func120     test_mode 0, scan_en 0, pixel mux on pix_hi   clk_core, hclk, pix_hi
 func60      test_mode 0, scan_en 0, pixel mux on pix_lo   clk_core, hclk, pix_lo
-shift       test_mode 1, scan_en 1                        scan_clk on every chain
+shift       test_mode 1                                   scan_clk on every chain
 ==========  ============================================  ============================
+
+In shift, scan_en is high throughout but is timed as an input with the
+other shift ports rather than held by case analysis. OpenSTA passes no
+clock edge through a clock gate whose SE is held at 1, so every register
+behind a gate would otherwise go untimed.
 
 2.3 Resets
 ----------
@@ -128,16 +134,21 @@ core_rst_n        Clears every core register and then sweeps the tile map,
                   bus side answers retire writes and dirty-bitmap reads with
                   an ERROR response while the core is in reset, and an
                   outstanding command is abandoned (a waiting read ends with
-                  ERROR). The pixel side clears both line-buffer fill tags,
-                  so base pixels pass unchanged until lines are fetched
-                  again. The bus side keeps the margin and sends it again
-                  when the core leaves reset. The pass-through is untouched.
-pix_rst_n         Clears the pixel pipeline, the line counter, both fill tags
-                  and the palette copies. comp_* are driven low. The core
-                  ignores the line count until the next frame start has
-                  crossed, and the fetcher stops. The bus side finishes any
-                  palette commit at once and sends the committed palette
-                  again when the pixel domain leaves reset.
+                  ERROR). The bus and pixel sides see the reset at their 2nd
+                  clock edge after it takes effect, when CORE_OK falls, and
+                  a command result that has arrived before then completes
+                  its access with OKAY. The pixel side clears both
+                  line-buffer fill tags, so base pixels pass unchanged until
+                  lines are fetched again. The bus side keeps the margin and
+                  sends it again when the core leaves reset. The
+                  pass-through is untouched.
+pix_rst_n         Clears the sync and enable bits of the pixel pipeline, the
+                  line counter, both fill tags and the palette copies.
+                  comp_* are driven low. The core ignores the line count
+                  until the next frame start has crossed, and the fetcher
+                  stops. The bus side finishes any palette commit at once
+                  and sends the committed palette again when the pixel
+                  domain leaves reset.
 hresetn           Resets the registers to their reset values, with
                   hreadyout high during reset. A palette or margin transfer
                   in flight is abandoned, and the reset values are sent
@@ -302,8 +313,9 @@ The beam tracker gives the beam line B (the line being displayed, counted
 from the frame's first active line), the line count L of the last complete
 frame (0 until known) and the frame parity P, which flips at each frame
 start. M is the deadline margin in lines. Only the head is tested, once a
-cycle. Rows below lim = B + M cannot be drawn before the fetcher reads them
-in this frame.
+cycle, with B, L, M and P registered together, so a frame start changes B
+and P in the same test. Rows below lim = B + M cannot be drawn before the
+fetcher reads them in this frame.
 
 For a head of the current frame (frame bit equal to P):
 
@@ -335,16 +347,35 @@ over (a row window below the frame's own line count, in short test frames)
 keeps its place, and insertion by the first greater key keeps every entry.
 The compare vector is a thermometer in every other case.
 
+M must be at least 9 lines at the shortest line of section 8.1 (272 pixel
+clocks at 120 Hz, 867 core clocks) and at least 4, the reset value, at the
+panel's line of about 1,400 pixel clocks, so that a row sent at lim is
+merged before it is fetched. The row is fetched when the beam moves to
+lim - 1, at least M - 2 lines after the test. Up to then the rasterizer can
+hold three segments: the one being walked, one in the setup's output
+register and the head. Each has at most 670 spans (10 columns of 67 rows)
+and 16 lookup misses. A span takes at most two core clocks, one of them for
+a write-back register drain (section 7.5), and a miss at most five more.
+With 38 clocks from the head to its first span, 14 through the pipeline and
+3 for the test, the three segments are merged within
+38 + 3 x 1,420 + 14 + 3 = 4,315 clocks. Each line's fetch also holds spans
+for at most 3 clocks a bank read, 192 clocks, so M - 2 lines must cover
+4,315 + 192 (M - 1) clocks. Retires and a full pool add their own time and
+are not counted.
+
 6. Rasterizer
 =============
 
-Capsule setup accepts the head, computes the constants of section 4.3 in a
-multi-cycle pipeline and hands them to the walker. It works on the next
-segment while the walker draws the current one. The walker issues one span
-a clock while the raster array gives it a credit. The raster array holds
-LANES lanes, each pipelined for the core clock, and a span FIFO that
-absorbs every span in flight when the tile manager stalls. The walker
-starts no new segment while the tile manager holds it for a retire.
+Capsule setup accepts the head, computes the constants of section 4.3 over
+several cycles, one segment at a time, and hands them to the walker. It
+works on the next segment while the walker draws the current one. Capsule
+setup takes 37 core cycles a segment (19 when dx and dy are both 0), so a
+segment of fewer than 37 spans is drawn at one segment per 37 cycles. The
+walker issues one span a clock while the raster array gives it a credit. The
+raster array holds LANES lanes, each pipelined for the core clock, and a
+span FIFO that absorbs every span in flight when the tile manager stalls.
+The walker starts no new segment while the tile manager holds it for a
+retire.
 
 7. Tile store
 =============
@@ -424,7 +455,7 @@ are cleared, the lookup cache is flushed, the slot's 32 rows are written to
 zero in all eight banks (write-back registers of that slot are dropped) and
 the slot is freed. The retire is then acknowledged. A later span of the
 tile allocates a new slot. An index of 5,504 or more is acknowledged with no
-effect.
+effect, without holding the walker or waiting for the pipeline.
 
 A line fetch can read the tile's field just before the map write and read
 its row after it. That row is still read before the slot can hold another
@@ -466,16 +497,29 @@ frame and the crossing of the next frame start the beam reads L, which is
 line 0 of the next frame, so line 1 is fetched then. A line number of 2,048
 or more is not fetched.
 A new line that comes while a fetch is running is started once the running
-fetch ends. For each tile of the tile row n / 32 the fetcher reads the map
-word, and for a mapped tile reads row n mod 32 from its bank, then writes two
-coverage words and, every 16 tiles, one colour word into half n mod 2 of
-the line buffer. An unmapped tile gives zero coverage and colour 0. When the
-line is complete the fetcher sends its fill tag (half, line) to the pixel
-domain.
+fetch ends, and replaces a line that is still waiting. For each tile of the
+tile row n / 32 the fetcher reads the map word, and for a mapped tile reads
+row n mod 32 from its bank, then writes two coverage words and, every 16
+tiles, one colour word into half n mod 2 of the line buffer. An unmapped
+tile gives zero coverage and colour 0. When the line is complete the fetcher
+sends its fill tag (half, line) to the pixel domain.
 
 At 120 Hz a line is about 1,400 pixel clocks, or 4,464 core clocks. A fetch
-takes about 29 map reads and 86 bank reads, well under 200 cycles without
-stalls, so the fetch of line n + 1 ends long before line n + 1 is shown.
+reads 29 map words and one bank word for each mapped tile, of which the pool
+allows 64. Without stalls it takes two core clocks for each mapped tile, one
+for each other tile and 8 to start and end, at most 158 clocks from its
+start to the fill tag. A map read waits at most one clock for the tile
+manager and a bank read at most 10, 8 for spans and 2 for write-back
+register drains (section 7.5), so a fetch takes at most
+158 + 29 + 10 x 64 = 827 clocks. The new line count starts the fetch within
+one pixel clock, 700 ps and six core clocks of the hsync edge, and the fill
+tag is taken and the first words of the line are read within one core clock,
+700 ps and eight pixel clocks of the fetch's end. From the hsync edge of
+line n to the first pair of line n + 1 this takes at most 9 pixel clocks,
+834 core clocks and 1.4 ns, or 271.0 clocks of pix_hi and 140.0 of pix_lo.
+Because the hsync edge of line n + 1 comes before its first pair, a line
+must last at least 272 pixel clocks. Every fetch then ends before its line
+is shown.
 
 8.2 Organization
 ----------------
@@ -547,7 +591,8 @@ pixel      core      12-bit Gray line count          two-flop synchronizer, skew
 pixel      core      frame start count, line count   held data, synchronized toggle
 bus        core      deadline margin                 held data, toggle, resent on link-up
 bus        core      retire and dirty-read commands  held data, toggle, response back
-core       bus       store online, pool event        two-flop synchronizers (level, toggle)
+core       bus       store online                    two-flop synchronizer, level
+core       bus       pool event                      toggle, acknowledge back
 bus        pixel     480-bit palette                 held data, toggle, acknowledge, resent
 bus        pixel     BLEND_EN                        two-flop synchronizer, static
 core       pixel     line-buffer fill tag            held data, toggle
@@ -559,6 +604,12 @@ outside    pixel     pix_sel_lo                      clock mux synchronizers
 
 The 700 ps bound ignores the skew of both trees (up to 80 ps each), so the
 Gray bits stay within one core period of each other as sampled.
+
+The pool event toggle moves only while it equals its acknowledge, the bus
+side's last sample of it, returned through a two-flop synchronizer. Spans
+dropped while a move is in flight set one further move, sent once the
+acknowledge arrives. Drops can come 4 core clocks (3.6 ns) apart, inside one
+hclk period, and two moves between bus samples would otherwise cancel.
 
 11. Memories
 ============
