@@ -56,6 +56,11 @@ set_input_delay  {*}$scan_edge -min    0 $shift_inputs
 set_output_delay {*}$scan_edge -max 5000 $shift_outputs
 set_output_delay {*}$scan_edge -min    0 $shift_outputs
 
+# hresetn forces ahb_hreadyout high without an edge. The tester compares
+# only scan_out in shift, so this port to port path, which the two half
+# periods leave no time, has no setup check. It keeps its hold check.
+set_false_path -setup -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+
 # ============================================================================
 #  Asynchronous inputs
 # ============================================================================
