@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ink_compositor.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci test-model bench unit function early scan-shift signoff signoff-run scan-shift-routed \
-        mux-layout \
+        mux-layout shift-clocks \
         ci-check-floorplan ci-scan-shift ci-early
 
 # ----------------------------------------------------------------------------
@@ -99,6 +99,10 @@ ci-scan-shift:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+# the shift constraints on the synthesized netlist
+shift-clocks: synth
+	$(OPENROAD) tests/constraints/shift_clocks.tcl
+
 ci:
 	@python3 tests/ci_steps.py --cores $(CI_CORES) --logs $(CI_DIR) \
 	  --threads 8 "flow through placement=$(MAKE) detail_place THREADS=8" \
@@ -109,4 +113,5 @@ ci:
 	  --threads 7 --after "flow through placement" "scan shift=$(MAKE) ci-scan-shift" \
 	  --threads 1 --after "flow through placement" "floorplan and scan check=$(MAKE) ci-check-floorplan THREADS=1" \
 	  --threads 1 --after "flow through placement" "placement timing=$(MAKE) place THREADS=1" \
+	  --threads 1 --after "flow through placement" "shift constraints=$(MAKE) shift-clocks THREADS=1" \
 	  --threads 2 "fetch-against-retire proof=bash tests/formal/run.sh"

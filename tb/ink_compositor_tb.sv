@@ -1287,6 +1287,37 @@ module ink_compositor_tb;
     hresetn_low = !hresetn;
   end
 
+  // hresetn may fall between hclk edges, so hreadyout is checked 0.2 ns after
+  // each fall, before any edge can have acted on it
+  longint bus_pos       = 0;
+  int     falls_in_wait = 0;
+  int     falls_checked = 0;
+
+  always @(posedge hclk) bus_pos = bus_pos + 1;
+
+  initial begin : power_up_ready
+    #0.2;
+    checks++;
+    if (bus_pos == 0 && !hresetn && ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout low at power-up with hresetn low, before the first hclk edge");
+  end
+
+  always @(negedge hresetn) begin : reset_fall_ready
+    longint edge_at_fall;
+    bit     was_waiting;
+    edge_at_fall = bus_pos;
+    was_waiting  = ahb_in_wait;
+    #0.2;
+    if (!hresetn && bus_pos == edge_at_fall) begin
+      checks++;
+      falls_checked++;
+      if (was_waiting) falls_in_wait++;
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout low 0.2 ns after hresetn fell between hclk edges%s",
+                       was_waiting ? ", in a wait state" : ""));
+    end
+  end
+
   function automatic void set_op(input int i, input bit write, input logic [11:0] addr,
                                  input logic [31:0] wdata);
     ahb_ops[i].write = write;
@@ -2266,6 +2297,45 @@ module ink_compositor_tb;
   endtask
 
   // ==========================================================================
+  //  Drops within one bus clock period
+  // ==========================================================================
+  // The segment's only spans with coverage are rows 330 and 331 of one column
+  // of tile (40, 10), which finds no slot with the pool full, so its two spans
+  // are dropped 4 core cycles (3.6 ns) apart, inside one hclk period. Nine
+  // core cycles last two hclk periods, so starting the tries at each core
+  // count modulo 9 meets every phase of hclk, twice over.
+  localparam int PAIR_TRIES = 18;
+
+  task automatic pair_drops();
+    logic [63:0] pair;
+    logic [31:0] status;
+    int          first;
+    int          missed;
+    pair   = seg_pack(16 * 1300 + 8, 16 * 330 + 8, 0, 16, 8, 9);
+    missed = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < PAIR_TRIES; i++) begin
+      first = seg_taken;
+      do @(negedge clk_core); while (core_pos % 9 != i % 9);
+      #0.1;
+      send(pair);
+      wait_taken(first + 1, 2000.0);
+      wait_core(200);
+      reg_read(A_STATUS, status);
+      checks++;
+      if (status[0] !== 1'b1 || irq !== 1'b1) begin
+        fail($sformatf("two drops 3.6 ns apart, try %0d, core count %0d mod 9: STATUS %h irq %b",
+                       i, i % 9, status, irq));
+        missed++;
+      end
+      reg_write(A_STATUS, 32'h1);
+      repeat (4) @(negedge hclk);
+      check(irq === 1'b0, $sformatf("irq high after the W1C of try %0d", i));
+    end
+    $display("pair drops: POOL_EXHAUSTED missed in %0d of %0d tries", missed, PAIR_TRIES);
+  endtask
+
+  // ==========================================================================
   //  Run: exhaust
   // ==========================================================================
   task automatic run_exhaust();
@@ -2291,7 +2361,6 @@ module ink_compositor_tb;
 
     // draw timing alike on every bank, with the pool still full
     bank_symmetry();
-    start = seg_taken;
 
     // W1C only on a one, irq only with IRQ_EN
     reg_write(A_STATUS, 32'h0000_003E);
@@ -2303,6 +2372,10 @@ module ink_compositor_tb;
     expect_reg(A_STATUS, ST_POOL, 32'h0, "POOL_EXHAUSTED after W1C");
     repeat (4) @(negedge hclk);
     check(irq === 1'b0, "irq high after POOL_EXHAUSTED was cleared");
+
+    // two drops inside one hclk period, at every phase
+    pair_drops();
+    start = seg_taken;
 
     // a retire meets a segment that finds no slot (C4)
     mixed = seg_vline(16, 24, 40, 64, 0);
@@ -3121,6 +3194,9 @@ module ink_compositor_tb;
     verify_frame(frame + 1, "after all resets");
     check_dirty_model("after all resets");
     require(line_checks, WIN_H * REGIONS, "line pieces");
+    require(falls_in_wait, 1, "hresetn falls in a wait state");
+    $display("reset_all: hreadyout checked after %0d hresetn falls, %0d in a wait state",
+             falls_checked, falls_in_wait);
   endtask
 
   // ==========================================================================

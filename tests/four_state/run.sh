@@ -151,7 +151,8 @@ else
   failed=$((failed + 1))
 fi
 
-# the bus response flop left out of the reset, so hreadyout is unknown in it
+# The bus response flop left out of the reset, so hreadyout is unknown during
+# hresetn or, where hresetn forces it high, in the first cycle after release.
 mkdir -p "$out/no_ready_reset"
 sed -e "/ready_q       <= 1'b1;/d" rtl/ahb_regs.sv > "$out/no_ready_reset/ahb_regs.sv"
 if cmp -s rtl/ahb_regs.sv "$out/no_ready_reset/ahb_regs.sv"; then
@@ -167,7 +168,8 @@ else
     fi
   done
   if build no_ready_reset "${broken[@]}"; then
-    expect_reject no_ready_reset no_ready_reset "ahb_hreadyout high during hresetn"
+    expect_reject no_ready_reset no_ready_reset \
+      "ahb_hreadyout (high during hresetn|known from reset to the end)"
   else
     echo "FAIL: no_ready_reset build"
     failed=$((failed + 1))

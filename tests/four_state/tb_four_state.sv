@@ -99,7 +99,8 @@ module tb_four_state;
   localparam int K_BEATS          = 36;
   localparam int K_FINISHED       = 37;
   localparam int K_INK            = 38;
-  localparam int CHECKS           = 39;
+  localparam int K_EARLY_READY    = 39;
+  localparam int CHECKS           = 40;
 
   string  check_name  [0:CHECKS-1];
   integer samples     [0:CHECKS-1];
@@ -152,6 +153,7 @@ module tb_four_state;
     check_name[K_BEATS]         = "pass-through beats arrive unchanged and in order";
     check_name[K_FINISHED]      = "traffic finished before the time limit";
     check_name[K_INK]           = "ink blended into comp_pix";
+    check_name[K_EARLY_READY]   = "ahb_hreadyout high at power-up, before the first hclk edge";
     for (int id = 0; id < 8; id++) begin
       check_name[K_MOVE + id] = {control_name[id < 3 ? id : id + 1], " seen low and high after release"};
     end
@@ -357,6 +359,12 @@ module tb_four_state;
   initial begin
     @(posedge hclk);
     bus_window = 1'b1;
+  end
+
+  // hreadyout is high during hresetn even before any hclk edge
+  initial begin
+    #(BUS_HALF / 2);
+    sample(K_EARLY_READY, !hresetn && ahb_hreadyout === 1'b1);
   end
 
   initial begin

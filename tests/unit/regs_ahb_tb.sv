@@ -227,6 +227,8 @@ module regs_ahb_tb;
     //  Reset, and a transfer in the first cycle after it
     // ------------------------------------------------------------------------
     hresetn = 1'b0;
+    #1;
+    check(hreadyout == 1'b1, "hreadyout high during reset, before the first edge");
     repeat (6) begin
       @(negedge clk);
       check(hreadyout == 1'b1, "hreadyout high during reset");
@@ -235,6 +237,8 @@ module regs_ahb_tb;
     @(posedge clk);
     #1;
     hresetn = 1'b1;
+    #0.5;
+    check(hreadyout == 1'b1, "hreadyout high in the first cycle after reset");
     write_ok(12'h000, 32'h0000_0003, "CTRL write in first cycle after reset");
     read_ok(12'h000, 32'h0000_0003, "CTRL read back to back");
     run();
@@ -546,6 +550,8 @@ module regs_ahb_tb;
     cycles(8);
     check(hreadyout == 1'b0, "DIRTY read waiting");
     hresetn = 1'b0;
+    #0.5;
+    check(hreadyout == 1'b1, "hreadyout high as soon as hresetn falls, before the next edge");
     cycles(1);
     check(hreadyout == 1'b1, "hreadyout high once hresetn is seen");
     cycles(3);

@@ -7,6 +7,7 @@ set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$repo/build/unit_queue}
+rtl_dir=${RTL_DIR:-rtl}
 seeds=${SEEDS:-1 2 3}
 cycles=${CYCLES:-200000}
 mode=${1:-}
@@ -31,7 +32,7 @@ pkg=rtl/ink_pkg.sv
 #  Lint
 # ----------------------------------------------------------------------------
 for unit in seg_ingress seg_queue beam_tracker; do
-  if report=$(verilator --lint-only -Wall --top-module $unit $waiver $pkg rtl/$unit.sv 2>&1); then
+  if report=$(verilator --lint-only -Wall --top-module $unit $waiver $pkg "$rtl_dir/$unit.sv" 2>&1); then
     echo "PASS: lint $unit"
   else
     echo "$report"
@@ -109,7 +110,7 @@ bench() {
   return $result
 }
 
-if bench unit rtl queue,ingress,beam; then
+if bench unit "$rtl_dir" queue,ingress,beam; then
   echo "PASS: unit benches"
 else
   echo "FAIL: unit benches"

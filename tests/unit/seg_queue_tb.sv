@@ -21,12 +21,13 @@ module seg_queue_tb;
     forever #5 clk = ~clk;
   end
 
-  task automatic check(input bit ok, input string what);
+  // a check with always_print set is reported past the first 20 failures
+  task automatic check(input bit ok, input string what, input bit always_print = 1'b0);
     if (ok) begin
       passed++;
     end else begin
       failed++;
-      if (failed <= 20) begin
+      if (failed <= 20 || always_print) begin
         $display("FAIL: %s (time %0t)", what, $time);
       end
     end
@@ -90,10 +91,11 @@ module seg_queue_tb;
   // ==========================================================================
   //  Reference model
   // ==========================================================================
-  // The model follows the queue's documented timing: the beam inputs are
-  // registered once, the head decision is registered and is acted on only if
-  // the head and the parity did not change, and a descriptor spends one cycle
-  // in the arrival register before it can be inserted.
+  // The model follows the queue's documented timing: the beam inputs, the
+  // frame parity among them, are registered once, the head decision is
+  // registered and is acted on only if the head did not change and the parity
+  // it was made with is still current, and a descriptor spends one cycle in
+  // the arrival register before it can be inserted.
   typedef struct {
     logic [63:0] desc;
     int          top;
@@ -109,6 +111,7 @@ module seg_queue_tb;
   int    model_beam_q;
   int    model_margin_q;
   int    model_lines_q;
+  bit    model_parity_q;
   bit    model_decided;
   bit    model_decided_parity;
   bit    model_send;
@@ -188,6 +191,7 @@ module seg_queue_tb;
     model_beam_q         = 0;
     model_margin_q       = 0;
     model_lines_q        = 0;
+    model_parity_q       = frame_parity;
     model_decided        = 1'b0;
     model_decided_parity = 1'b0;
     model_send           = 1'b0;
@@ -376,7 +380,7 @@ module seg_queue_tb;
     had_head = model_queue.size() > 0;
     if (had_head) begin
       head = model_queue[0];
-      decide(head, frame_parity, next_send, next_split, next_defer, next_cut, next_rest);
+      decide(head, model_parity_q, next_send, next_split, next_defer, next_cut, next_rest);
     end else begin
       next_send  = 1'b1;
       next_split = 1'b0;
@@ -422,7 +426,7 @@ module seg_queue_tb;
     end
 
     model_decided        = had_head && !head_change;
-    model_decided_parity = frame_parity;
+    model_decided_parity = model_parity_q;
     model_send           = next_send;
     model_split          = next_split;
     model_defer          = next_defer;
@@ -433,6 +437,7 @@ module seg_queue_tb;
     model_beam_q       = int'(beam_line);
     model_margin_q     = int'(margin);
     model_lines_q      = int'(frame_lines);
+    model_parity_q     = frame_parity;
 
     for (int i = 2; i > 0; i--) begin
       history_valid[i]  = history_valid[i-1];
@@ -728,6 +733,124 @@ module seg_queue_tb;
   endtask
 
   // ==========================================================================
+  //  Heads at a frame start
+  // ==========================================================================
+  // Sends of one descriptor as the ports show them, with the frame count at
+  // each send.
+  logic [63:0] watch_desc   = '0;
+  int          watch_sends  = 0;
+  int          watch_top    = -1;
+  int          watch_bottom = -1;
+  int          watch_frame  = -1;
+  int          frame_count  = 0;
+  int          beam_timer   = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && out_valid && out_ready && out_desc == watch_desc) begin
+      watch_sends++;
+      watch_top    = int'(out_top);
+      watch_bottom = int'(out_bottom);
+      watch_frame  = frame_count;
+    end
+  end
+
+  task automatic watch_last_offer();
+    watch_desc   = ins_desc;
+    watch_sends  = 0;
+    watch_top    = -1;
+    watch_bottom = -1;
+    watch_frame  = -1;
+  endtask
+
+  // beam of frames with the given line count; a frame start moves the line
+  // to 0 and flips the parity on the same edge
+  task automatic run_beam(input int cycles, input int lines, input int period);
+    repeat (cycles) begin
+      if (beam_timer == 0) begin
+        beam_timer = period - 1;
+        if (int'(beam_line) >= lines - 1) begin
+          beam_line    = '0;
+          frame_parity = !frame_parity;
+          frame_count++;
+        end else begin
+          beam_line = beam_line + 1'b1;
+        end
+      end else begin
+        beam_timer--;
+      end
+      step();
+    end
+  endtask
+
+  // A next-frame head that the beam has passed is waiting at the output when
+  // the frame starts. It is then a head of the new frame with top >= B + M,
+  // so it goes whole in that frame.
+  task automatic test_waiting_head_at_frame_start();
+    do_reset();
+    beam_valid  = 1'b1;
+    frame_lines = 12'd100;
+    margin      = 8'd4;
+    beam_line   = 12'd90;
+    out_ready   = 1'b0;
+    frame_count = 0;
+    push(20, 30);
+    watch_last_offer();
+    repeat (6) begin
+      step();
+    end
+    check(out_valid && out_top == 11'd20 && out_bottom == 11'd30,
+          $sformatf("next-frame head passed by the beam offers %0d to %0d, valid %0d",
+                    out_top, out_bottom, out_valid), 1'b1);
+
+    frame_parity = !frame_parity;
+    beam_line    = 12'd0;
+    frame_count  = 1;
+    repeat (3) begin
+      step();
+    end
+    out_ready = 1'b1;
+    repeat (8) begin
+      step();
+    end
+    check(watch_sends == 1 && watch_top == 20 && watch_bottom == 30 && watch_frame == 1,
+          $sformatf("head waiting at a frame start: %0d sends, rows %0d to %0d, beam line %0d",
+                    watch_sends, watch_top, watch_bottom, beam_line), 1'b1);
+    check(empty, "head waiting at a frame start still queued in the new frame", 1'b1);
+    drain(100);
+    check_rows("waiting head at a frame start");
+  endtask
+
+  // Frames of 28 lines with margin 5: rows 22 to 28 offered in line 27 are
+  // deferred whole, and the beam never passes row 28. The frame start makes
+  // them a head of the new frame with top >= 0 + 5, so they go at once.
+  task automatic test_short_frame_head();
+    do_reset();
+    beam_valid   = 1'b1;
+    frame_lines  = 12'd28;
+    margin       = 8'd5;
+    beam_line    = 12'd0;
+    out_ready    = 1'b1;
+    frame_count  = 0;
+    beam_timer   = 0;
+    run_beam(26 * 16 + 1, 28, 16);
+    check(int'(beam_line) == 27, $sformatf("beam at line %0d, not 27", beam_line));
+    push(22, 28);
+    watch_last_offer();
+    run_beam(10, 28, 16);
+    check(int'(beam_line) == 27 && watch_sends == 0 && model_queue.size() == 1
+          && model_queue[0].frame != frame_parity,
+          "rows 22 to 28 not deferred whole in line 27", 1'b1);
+
+    run_beam(3 * 28 * 16, 28, 16);
+    check(watch_sends == 1 && watch_top == 22 && watch_bottom == 28 && watch_frame == 1,
+          $sformatf("rows 22 to 28 deferred in line 27: %0d sends, rows %0d to %0d, frame %0d",
+                    watch_sends, watch_top, watch_bottom, watch_frame), 1'b1);
+    check(empty, "rows 22 to 28 still hold a queue entry after three frames", 1'b1);
+    drain(100);
+    check_rows("short frame");
+  endtask
+
+  // ==========================================================================
   //  Random run
   // ==========================================================================
   task automatic test_random(input int cycles);
@@ -848,6 +971,8 @@ module seg_queue_tb;
     test_split_near_beam();
     test_next_frame();
     test_leftover();
+    test_waiting_head_at_frame_start();
+    test_short_frame_head();
     test_random(cycles);
 
     $display("coverage: send %0d, split current %0d, split next %0d, defer %0d, hold %0d",

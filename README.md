@@ -71,7 +71,8 @@ flow through placement, `signoff run --only lock,design,bench,coverage,mutants`,
 the model tests, the unit benches with their broken RTL copies, the formal
 check of the fetch-against-retire bounds, and on the placed database
 `signoff run --early`, the scan shift simulation, the floorplan and scan
-check and the placement timing reports. `.ci/run` installs what it needs
+check and the placement timing reports, and on the synthesized netlist the
+check that shift times every register (tests/constraints). `.ci/run` installs what it needs
 and runs it with an empty HOME; on a clean checkout of 78cdc02 it took
 23.1 minutes with the machine to itself (9 of 9 steps passed).
 
