@@ -52,8 +52,9 @@ estimate because the requirements fix their storage and widths (the
 16-entry queue of 87-bit entries with its compare registers, eight 128-bit
 write-back registers and four bank muxes in the read-modify-write unit,
 four copies of the palette, six 10-bit multiply-accumulates in the blend);
-no unit was shrunk or padded to approach either figure. The frozen RTL
-(673a7e5) synthesizes to 86,114 cells.
+no unit was shrunk or padded to approach either figure. The RTL
+synthesizes to 86,439 cells (c01de07; release 1.0's RTL, 673a7e5, to
+86,114).
 
 2. Clocks, modes and resets
 ===========================

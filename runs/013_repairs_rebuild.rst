@@ -1,0 +1,129 @@
+.. ============================================================================
+..  013_repairs_rebuild.rst   Layout of the mended RTL and constraints
+.. ============================================================================
+
+=====================================================================
+Run 013: layout of the mended queue, pool crossing and reset response
+=====================================================================
+
+Five faults were mended together so that the block is laid out once (RTL
+and constraints at c01de07, with the shift exception of ac33638 below):
+
+==============================  ================================================
+Fault                           Mend
+==============================  ================================================
+queue head at a frame start     the head test takes the frame parity from a
+                                register beside the beam terms, so a frame start
+                                changes B and P in the same test
+                                (rtl/seg_queue.sv)
+pool events closer than one     the toggle moves again only once the bus side's
+hclk period                     last sample of it has come back; drops meanwhile
+                                send one more move (rtl/ink_compositor.sv,
+                                rtl/ahb_regs.sv)
+hreadyout in reset              ahb_hreadyout = ready_q or not hresetn, with a
+                                setup false path on the port-to-port path
+hresetn budget                  2,000 ps, 50% of hclk (was 1,800)
+scan_en in shift                constraints/shift.sdc times scan_en as an input;
+                                the flow's own overrides are removed
+==============================  ================================================
+
+The layout is a new run from the mended RTL. No ECO of release 1.0's
+layout was made, so no ECO script or metal patch belongs to it.
+
+Tests
+=====
+
+Each mend has a test in the project's benches that fails on the RTL and
+constraints before it (a8b4a6c) and passes at db2b81f.
+
+=====================  ===========================================  ===========================================
+Fault                  Before the mend                              After
+=====================  ===========================================  ===========================================
+queue head             unit bench: "head waiting at a frame start:  both cases send the head in the new frame;
+                       0 sends", "rows 22 to 28 deferred in line    seeds 1 to 3 and 17 mutants as before
+                       27: 0 sends"
+pool events            bench exhaust: POOL_EXHAUSTED missed in 3    0 of 18
+                       of 18 tries at every hclk phase
+hreadyout in reset     bench, four-state and register unit bench:   high 0.2 ns after every fall (7 in a wait
+                       low 0.2 ns after hresetn fell between edges  state in reset_all) and at power-up
+                       and at power-up before the first edge
+hresetn budget         judged by sign-off's port check, which the   -
+                       project does not repeat
+scan_en in shift       tests/constraints/shift_clocks.tcl: 3,353    every endpoint timed, 12,200 register clock
+                       register D pins untimed in shift             pins behind 89 gates
+=====================  ===========================================  ===========================================
+
+``signoff run --only lock,design,bench,coverage,mutants`` passes at
+db2b81f: 99.6% of lines and 98.1% of branches, 26 of 30 mutants and 18 of
+20 in control killed, with the survivors of run 010 (5, 11, 12, 23, 95,
+96). The bench's exhaust run grew from 71,109 to 75,618 cycles with the
+18 tries.
+
+Attempts
+========
+
+The runs were ``make gds THREADS=12`` in a clean clone with an empty build
+folder and an empty HOME, to be followed by ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``.
+
+1. Synthesis stopped at once: ``pool_seen`` was used in the bus register
+   instance before its declaration. Verilator had built the bench from it;
+   Yosys and Icarus refuse it. The declaration moved up (in c01de07).
+2. The flow ran to the first clock tree. Its shift reading after the hold
+   repair showed setup at -729.1 ps on the new port-to-port path, which
+   the functional modes except and shift did not::
+
+       Startpoint: hresetn (input port clocked by scan_clk)
+       Endpoint: ahb_hreadyout (output port clocked by scan_clk)
+       5000.0 5685.9 ^ input external delay
+         77.5 6058.8 v _154067_/Y (NAND2x1_ASAP7_75t_R)
+              6115.0   data arrival time
+       -5000.0 5385.9   output external delay
+              -729.1   slack (VIOLATED)
+
+   The two half-period budgets of shift leave the path no time, and the
+   tester compares only scan_out, so shift.sdc takes the same setup false
+   path (ac33638). The run restarted from the cts stage, whose inputs hold
+   every mode's constraints.
+3. From the clock trees on ac33638. The stage times are below.
+
+==============  ========  ===========  ==========================================
+Stage           Time s    Run 012 s    Result
+==============  ========  ===========  ==========================================
+synth           197       96           86,439 cells (run 010: 86,114), 12,183
+                                       flops, SLVT 19.6% before placement
+floorplan       27        11           -
+pdn             180       104          -
+scan            80        49           -
+global_place    1,559     989          -
+detail_place    135       80           setup -0.2 ps (placement estimate)
+cts             803       434          shift hold -144.7 ps, 1,402 buffers
+groute          4,005     2,924        0 overflow; setup -176.3 ps before
+                                       repair
+route           3,708     3,142        0 violations; peak 17.4 GiB
+==============  ========  ===========  ==========================================
+
+Every stage took 1.2 to 2.1 times run 012's on this machine, single-thread
+ones the most, so 12 threads did not bring the run back to run 012's
+pace. Stages made here must be continued at 12 threads.
+
+The routed ECO's first pass began (build/flow/logs/eco.log)::
+
+    eco func120 before repair: setup -62.5 ps, slew 60 pins, hold slow 33.6 ps (0) typical 19.0 ps (0) fast 4.3 ps (0)
+    eco func120 after threshold swaps: setup 3.2 ps, slew 58 pins, hold slow 33.6 ps (0) typical 19.0 ps (0) fast -4.5 ps (2)
+
+Run 012 began its ECO at -77.7 ps and 70 slew pins, and its swaps reached
++2.8 ps.
+
+What failed or was not checked
+==============================
+
+* The layout did not reach sign-off. At the pace above, the routed ECO's
+  passes, the hold passes, finish and the checks after the layout need
+  about four hours more, which did not fit in the time left, and the run
+  was ended in the routed ECO. No SIGNOFF verdict, no layout targets, no
+  scan shift, four-state or clock-mux simulation on this layout and no
+  views exist, so the mends are not yet signed off on a layout.
+* The shift false path and the functional one rest on their written
+  reasons and on the benches' checks of ahb_hreadyout in reset; no timing
+  of the excepted path was made beyond the reading above.

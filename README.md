@@ -25,9 +25,17 @@ passed by `make signoff`, and 29 with the release bars by `signoff run
 --release` (runs/010_hold_eco.rst). The design is not signed off on one
 item of the project's own, the clock-mux simulation on the routed netlist
 (Open items), which stands in signoff/pending as `clock_mux_layout`.
-Release 1.1, with a new clock tree, is not built yet: its rebuild (run
-012) stopped at the routed ECO (Releases below). The figures below are run
-010's, from release 1.0's layout, unless a row says otherwise. The RTL is frozen at 673a7e5 (run 006).
+
+Release 1.0's RTL (673a7e5) has five faults that c01de07 and ac33638 mend:
+a queue head waiting at a frame start was deferred a whole frame, two pool
+drops inside one hclk period could leave POOL_EXHAUSTED and irq low,
+ahb_hreadyout stayed low after an hresetn fall until the next hclk edge,
+hresetn was constrained at 1,800 ps instead of the bus's 2,000, and the
+shift constraints held scan_en at 1, leaving every gated register untimed
+in shift. The mended design has not been laid out to the end: its layout
+(run 013) reached detailed routing with 0 violations and was ended in the
+routed ECO (runs/013_repairs_rebuild.rst). The figures below are run
+010's, from release 1.0's layout, unless a row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -46,7 +54,7 @@ Release 1.1, with a new clock tree, is not built yet: its rebuild (run
 | Queue insertion, pixel rate | one segment a cycle, no stall | 100%, 100% | bench, 010 | met |
 | Clock-mux switching | no pulse shorter than the faster clock's high phase | cell models: 9 of 9 pass; routed netlist: switches clean, low phase 1,383.9 ps against 1,417.2 ps at the pixel leaf at SS | 010 | missed on the layout (Open items) |
 | Bench | BENCH PASS in every run | 12 of 12 runs | 010 | met |
-| Reset, four-state | no control output unknown after reset | 82 checks pass | 010 | met |
+| Reset, four-state | no control output unknown after reset | 82 checks pass; 84 with the hreadyout checks at db2b81f | 010 | met |
 | Scan shift | every chain shifts | 16 of 16 chains on the routed database | 010 | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | 010 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 010 | met |
@@ -99,9 +107,14 @@ times and stage targets are in the run records (runs/index.rst).
 
 ## Open items
 
-- Release 1.1 has not been built: run 012 stopped at the routed ECO, so
-  the new tree's figures after detailed routing are predictions
-  (runs/012_release_11_rebuild.rst).
+- The five mends of c01de07 and ac33638 are not on a signed-off layout:
+  run 013 reached detailed routing (0 violations, setup -62.5 ps at SS
+  before the routed ECO) and was ended in the routed ECO, so release 1.0
+  with its five faults is the only signed-off layout
+  (runs/013_repairs_rebuild.rst). No ECO of release 1.0's layout was made
+  for them.
+- The new clock tree's figures after detailed routing are still
+  predictions (runs/012_release_11_rebuild.rst).
 - Clock-mux switching on the routed netlist (`clock_mux_layout` in
   signoff/pending): every switch is clean, but the clock cells delay a fall
   more than a rise, so the low phase at the leaves is 23 to 33 ps short at
@@ -141,21 +154,19 @@ times and stage targets are in the run records (runs/index.rst).
 - Release 1.0: commit 3f3bc91, run 010, GDS sha256
   df90abc9690b7eaa1de30f929bf7c432502ac629ce9ad23826a42b71e9289050.
   Rebuild it from its own commit (clean clone, `git checkout 3f3bc91`,
-  `make signoff`); later commits build another clock tree. Its release
-  runs are in runs/010_hold_eco.rst.
-- Release 1.1 (not built): clock trees with two CKINVDCx12 inverters on
-  every path and a repeater on the pixel trunk (doc/plan.rst, section
-  13.2), no fanout bound at global route, and hold passes at FF and TT in
-  every mode. Run 011 predicts about -11 ps at the pixel leaf, 64 ps of
-  clk_core skew and 329 / 384 ps of insertion. A clean-clone `make
-  signoff` of 53b9a15 (run 012) repeated runs 010 and 011 byte for byte
-  up to detailed routing (131 minutes), and its routed ECO, whose second
-  pass routed every wire again, ended at -10.4 ps of setup at SS with 46
-  pins over the slew limit, 45 of them on one net whose loads spread
-  over 37 um below its repeater. The ECO's later passes now keep the wires
-  that they do not touch, split such nets by their extracted wires before
-  repair, and a third pass repairs what the second leaves; the rebuild
-  restarts from the ECO stage (runs/012_release_11_rebuild.rst).
+  `make signoff`); later commits build another clock tree and the mended
+  RTL. Its release runs are in runs/010_hold_eco.rst. It has the five
+  faults listed under Status.
+- Release 1.1 (not built): the five mends of c01de07 and ac33638, clock
+  trees with two CKINVDCx12 inverters on every path and a repeater on the
+  pixel trunk (doc/plan.rst, section 13.2), no fanout bound at global
+  route, routed ECO passes after the first that keep the wires they do
+  not touch, and hold passes at FF and TT in every mode. Run 011 predicts
+  about -11 ps at the pixel leaf, 64 ps of clk_core skew and 329 / 384 ps
+  of insertion. Run 012 (53b9a15, the tree without the mends) ended at
+  the routed ECO (runs/012_release_11_rebuild.rst), and run 013, the
+  mended RTL at 12 threads, reached detailed routing with 0 violations and
+  was ended in its routed ECO (runs/013_repairs_rebuild.rst).
 
 ## Documents
 
