@@ -115,6 +115,16 @@ The routed ECO's first pass began (build/flow/logs/eco.log)::
 Run 012 began its ECO at -77.7 ps and 70 slew pins, and its swaps reached
 +2.8 ps.
 
+Early sign-off
+==============
+
+The landing checks of db2b81f (``.ci/run`` on a clean checkout, 46.7
+minutes, 10 of 10 steps) include ``signoff run --early`` on their own
+placement of this RTL: sdc (36 items, among them the port budgets with
+hresetn at 2,000 ps), constrained (26) and exceptions (3, the two new
+false paths among the rest) pass in every mode, and the scan shift
+simulation passes on the placed database.
+
 What failed or was not checked
 ==============================
 

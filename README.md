@@ -81,8 +81,10 @@ check of the fetch-against-retire bounds, and on the placed database
 `signoff run --early`, the scan shift simulation, the floorplan and scan
 check and the placement timing reports, and on the synthesized netlist the
 check that shift times every register (tests/constraints). `.ci/run` installs what it needs
-and runs it with an empty HOME; on a clean checkout of 78cdc02 it took
-23.1 minutes with the machine to itself (9 of 9 steps passed).
+and runs it with an empty HOME; on a clean checkout of db2b81f it took
+46.7 minutes (10 of 10 steps passed) on a slower machine that a layout run
+shared at low priority, and 23.1 minutes at 78cdc02 on a machine of its
+own.
 
 ## Building the layout
 
