@@ -113,7 +113,20 @@ The routed ECO's first pass began (build/flow/logs/eco.log)::
     eco func120 after threshold swaps: setup 3.2 ps, slew 58 pins, hold slow 33.6 ps (0) typical 19.0 ps (0) fast -4.5 ps (2)
 
 Run 012 began its ECO at -77.7 ps and 70 slew pins, and its swaps reached
-+2.8 ps.
++2.8 ps. The first pass then routed every wire again, as the flow's first
+pass does::
+
+    eco func120 after slew repair: setup 3.2 ps, slew 1 pins, ...
+    eco func120 after hold repair: setup 3.2 ps, slew 1 pins, hold slow 33.6 ps (0) typical 20.1 ps (0) fast 12.0 ps (0)
+    eco func120: 203 cells new or moved, 408 nets to route again
+    eco detailed route: 0 violations left
+    eco func120 after routing: setup -4.2 ps, slew 0 pins, hold slow 33.2 ps (0) typical 19.1 ps (0) fast 4.0 ps (0)
+    eco func120: 202 cells added, SLVT 16.9%, 84.5 minutes
+
+No pin is over the slew limit after this routing (run 012: 37), and setup
+at SS is 7.4 ps below the repair's own estimate. The second pass, the
+first to keep the wires of the nets it does not touch, had started when
+the run was ended.
 
 Early sign-off
 ==============
@@ -129,9 +142,9 @@ What failed or was not checked
 ==============================
 
 * The layout did not reach sign-off. At the pace above, the routed ECO's
-  passes, the hold passes, finish and the checks after the layout need
-  about four hours more, which did not fit in the time left, and the run
-  was ended in the routed ECO. No SIGNOFF verdict, no layout targets, no
+  later passes, the hold passes, finish and the checks after the layout
+  need about three hours more, which did not fit in the time left, and the
+  run was ended in the routed ECO's second pass. No SIGNOFF verdict, no layout targets, no
   scan shift, four-state or clock-mux simulation on this layout and no
   views exist, so the mends are not yet signed off on a layout.
 * The shift false path and the functional one rest on their written

@@ -110,8 +110,9 @@ times and stage targets are in the run records (runs/index.rst).
 ## Open items
 
 - The five mends of c01de07 and ac33638 are not on a signed-off layout:
-  run 013 reached detailed routing (0 violations, setup -62.5 ps at SS
-  before the routed ECO) and was ended in the routed ECO, so release 1.0
+  run 013 reached detailed routing (0 violations) and the routed ECO's
+  first pass (setup -62.5 to -4.2 ps at SS, no slew pin over) and was
+  ended in its second pass, so release 1.0
   with its five faults is the only signed-off layout
   (runs/013_repairs_rebuild.rst). No ECO of release 1.0's layout was made
   for them.
