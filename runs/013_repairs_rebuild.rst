@@ -125,8 +125,13 @@ pass does::
 
 No pin is over the slew limit after this routing (run 012: 37), and setup
 at SS is 7.4 ps below the repair's own estimate. The second pass, the
-first to keep the wires of the nets it does not touch, had started when
-the run was ended.
+first to keep the wires of the nets it does not touch, repaired on that
+routing and was routing when the run was ended::
+
+    eco func120 after threshold swaps: setup 1.4 ps, slew 0 pins, ...
+    eco func120 after hold repair: setup 1.4 ps, slew 0 pins, hold slow 33.2 ps (0) typical 20.1 ps (0) fast 12.0 ps (0)
+    eco func120: 53 cells new or moved, 105 nets to route again
+    eco: u_rmw.g_bank\[0\].data\[10\]/D had no access point, u_rmw.merged\[10\] is routed again
 
 Early sign-off
 ==============
