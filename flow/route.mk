@@ -187,15 +187,27 @@ route: groute
 # second one's routing leaves; a pass that finds nothing to repair routes
 # nothing.
 # Slow nets are split from pass ECO_SPLIT_FROM on (0: never).
+# Each finished pass is listed in 6_3_eco.progress under the stage's digest,
+# so a run of the same inputs that was ended goes on after the last listed
+# pass (as does eco_hold, with 6_4_hold.progress).
 eco: route
 	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
 	  -- sh -c 'passes="$(if $(filter 1,$(ECO_REPAIR)),$(ECO_PASSES),$(MAIN_MODE))"; \
-	            input=6_2_route; pass=0; \
+	            input=6_2_route; pass=0; done=0; progress=$(FLOW_DIR)/6_3_eco.progress; \
+	            if [ -f $$progress ] && [ "$$(head -n 1 $$progress)" = "$$STAMP_DIGEST" ]; then \
+	              last=$$(tail -n 1 $$progress); \
+	              case "$$last" in [0-9]*) done=$${last%% *}; input=$${last#* };; esac; \
+	              [ -f $(FLOW_DIR)/$$input.odb ] && [ -f $(FLOW_DIR)/$$input.spef ] || { input=6_2_route; done=0; }; \
+	            fi; \
+	            [ $$done -gt 0 ] || echo "$$STAMP_DIGEST" > $$progress; \
 	            for mode in $$passes; do \
 	              pass=$$((pass + 1)); output=6_3_eco_$$pass; \
+	              if [ $$pass -le $$done ]; then \
+	                echo "eco: pass $$pass kept from an earlier run of the same inputs"; continue; \
+	              fi; \
 	              setup=0; [ "$$mode" = "$(MAIN_MODE)" ] && setup=1; \
 	              split=0; [ $(ECO_SPLIT_FROM) -gt 0 ] && [ $$pass -ge $(ECO_SPLIT_FROM) ] && split=1; \
 	              attempts=; index=0; \
@@ -206,11 +218,11 @@ eco: route
 	              echo "eco: pass $$pass in $$mode, route attempts $$attempts, split $$split"; \
 	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_SPLIT=$$split ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	                ECO_ROUTE_ATTEMPTS=$$attempts $(OPENROAD) flow/eco.tcl || exit 1; \
-	              input=$$output; \
+	              input=$$output; echo "$$pass $$output" >> $$progress; \
 	            done; \
 	            mv $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_3_eco.odb && \
 	            mv $(FLOW_DIR)/$$input.spef $(FLOW_DIR)/6_3_eco.spef && \
-	            rm -f $(FLOW_DIR)/6_3_eco_[0-9]*.odb $(FLOW_DIR)/6_3_eco_[0-9]*.spef'
+	            rm -f $(FLOW_DIR)/6_3_eco_[0-9]*.odb $(FLOW_DIR)/6_3_eco_[0-9]*.spef $$progress'
 
 # ----------------------------------------------------------------------------
 #  Hold on the routed layout, one mode and corner a session
@@ -244,15 +256,28 @@ eco_hold: eco
 	  --outputs $(FLOW_DIR)/6_4_hold.odb $(FLOW_DIR)/6_4_hold.spef \
 	  -- sh -c 'setup_at_ss() { ECO_INPUT=$$1 $(OPENROAD) flow/eco_setup_check.tcl \
 	              | sed -n "s/^eco setup check .*: \(-*[0-9.]*\) ps$$/\1/p" | tail -n 1; }; \
-	            input=6_3_eco; pass=0; setup=$$(setup_at_ss $$input); \
-	            [ -n "$$setup" ] || { echo "eco hold: no setup reading of $$input"; exit 1; }; \
+	            input=6_3_eco; pass=0; done=0; setup=; progress=$(FLOW_DIR)/6_4_hold.progress; \
+	            if [ -f $$progress ] && [ "$$(head -n 1 $$progress)" = "$$STAMP_DIGEST" ]; then \
+	              last=$$(tail -n 1 $$progress); set -- $$last; \
+	              case "$$1" in [0-9]*) done=$$1; input=$$2; setup=$$3;; esac; \
+	              [ -f $(FLOW_DIR)/$$input.odb ] && [ -f $(FLOW_DIR)/$$input.spef ] || { input=6_3_eco; done=0; setup=; }; \
+	            fi; \
+	            if [ $$done -eq 0 ]; then \
+	              setup=$$(setup_at_ss $$input); \
+	              [ -n "$$setup" ] || { echo "eco hold: no setup reading of $$input"; exit 1; }; \
+	              echo "$$STAMP_DIGEST" > $$progress; \
+	            fi; \
 	            echo "eco hold: setup at SS $$setup ps before the passes"; \
 	            for step in $(ECO_HOLD_PASSES); do \
 	              pass=$$((pass + 1)); output=6_4_hold_$$pass; \
+	              if [ $$pass -le $$done ]; then \
+	                echo "eco hold: pass $$step kept from an earlier run of the same inputs"; continue; \
+	              fi; \
 	              ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	                $(OPENROAD) flow/eco_hold.tcl || exit 1; \
 	              if cmp -s $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/$$output.odb; then \
-	                echo "eco hold: pass $$step changed nothing"; input=$$output; continue; \
+	                echo "eco hold: pass $$step changed nothing"; input=$$output; \
+	                echo "$$pass $$input $$setup" >> $$progress; continue; \
 	              fi; \
 	              after=$$(setup_at_ss $$output); \
 	              [ -n "$$after" ] || { echo "eco hold: no setup reading of $$output"; exit 1; }; \
@@ -264,10 +289,11 @@ eco_hold: eco
 	                echo "eco hold: pass $$step kept, setup at SS $$after ps"; \
 	                input=$$output; setup=$$after; \
 	              fi; \
+	              echo "$$pass $$input $$setup" >> $$progress; \
 	            done; \
 	            cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_4_hold.odb && \
 	            cp $(FLOW_DIR)/$$input.spef $(FLOW_DIR)/6_4_hold.spef && \
-	            rm -f $(FLOW_DIR)/6_4_hold_[0-9]*.odb $(FLOW_DIR)/6_4_hold_[0-9]*.spef'
+	            rm -f $(FLOW_DIR)/6_4_hold_[0-9]*.odb $(FLOW_DIR)/6_4_hold_[0-9]*.spef $$progress'
 
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out

@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--env", nargs="*", default=[])
     parser.add_argument("--after", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
+    parser.add_argument("--digest", action="store_true",
+                        help="print the digest the stage would be stamped with, and run nothing")
     argv = sys.argv[1:]
     split = argv.index("--") if "--" in argv else len(argv)
     args = parser.parse_args(argv[:split])
@@ -64,6 +66,9 @@ def main():
         with open(upstream) as handle:
             digest.update(f"after {stage} {handle.read().strip()}\n".encode())
     wanted = digest.hexdigest()
+    if args.digest:
+        print(wanted)
+        return 0
 
     outputs_present = all(os.path.exists(path) for path in args.outputs)
     if os.path.isfile(stamp_path) and outputs_present:
@@ -78,7 +83,10 @@ def main():
     print(f"{args.stage:12s} running, log {log_path}", flush=True)
     start = time.time()
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        # A stage of several passes may keep the passes that an earlier run
+        # with this same digest finished (STAMP_DIGEST).
+        env = dict(os.environ, STAMP_DIGEST=wanted)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
     elapsed = time.time() - start
     if result.returncode != 0:
         with open(log_path, errors="replace") as handle:
