@@ -139,9 +139,10 @@ every output. The shift constraints (constraints/shift.sdc) time scan_en as
 an input rather than holding it at 1 by case analysis, because OpenSTA
 passes no clock edge through a clock gate whose SE is held at 1 and would
 leave every gated register untimed. hresetn drives ahb_hreadyout high
-without waiting for an hclk edge, and that port-to-port path has no setup
-check in the functional modes (its hold check stays), because the fall of
-hresetn is sampled by no component and its rise leaves ahb_hreadyout high.
+without waiting for an hclk edge. That port-to-port path has no setup check
+(its hold check stays): in the functional modes because the fall of hresetn
+is sampled by no component and its rise leaves ahb_hreadyout high, and in
+shift because only scan_out is compared.
 The SDC views carry the budgets against a register clock pin of the block's
 netlist chosen at the mean arrival, so they hold for that netlist only.
 
