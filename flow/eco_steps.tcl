@@ -184,7 +184,9 @@ proc eco_touched_nets { placed connected } {
 # flop that has an access point on the routed database. After a stop the
 # net at that pin loses its wires and the route starts again, and after
 # ECO_ROUTE_ATTEMPTS stops every signal wire goes and the global routes alone
-# guide the router. With ECO_ROUTE_ATTEMPTS at 0 the wires go at once.
+# guide the router. A route that ends with violations counts as an attempt
+# too: the nets at the violations lose their wires and are routed again.
+# With ECO_ROUTE_ATTEMPTS at 0 the wires go at once.
 proc eco_destroy_wire { net } {
     set wire [$net getWire]
     if { $wire != "NULL" } {
@@ -298,31 +300,65 @@ proc eco_detailed_route { report } {
                 -verbose 1
         } message]
         set log [utl::teeStringEnd]
-        if { !$failed } {
-            break
-        }
-        if { ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
-            flow_error "detailed route stopped: $message"
-        }
-        if { $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
-            flow_error "detailed route stopped at $inst_name/$pin_name after every wire was removed"
-        }
-        if { $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
-            puts "eco: $inst_name/$pin_name had no access point, every signal wire is removed"
-            eco_remove_wires
+        if { $failed } {
+            if { ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+                flow_error "detailed route stopped: $message"
+            }
+            if { $attempt > $::env(ECO_ROUTE_ATTEMPTS) } {
+                flow_error "detailed route stopped at $inst_name/$pin_name after every wire was removed"
+            }
+            if { $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
+                puts "eco: $inst_name/$pin_name had no access point, every signal wire is removed"
+                eco_remove_wires
+                continue
+            }
+            set inst [$block findInst $inst_name]
+            if { $inst == "NULL" } {
+                flow_error "detailed route stopped at $inst_name/$pin_name, which is not in the database"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            eco_destroy_wire $net
+            puts "eco: $inst_name/$pin_name had no access point, [$net getName] is routed again"
             continue
         }
-        set inst [$block findInst $inst_name]
-        if { $inst == "NULL" } {
-            flow_error "detailed route stopped at $inst_name/$pin_name, which is not in the database"
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set markers [llength [regexp -all -inline -line {^violation type} $text]]
+        if { $markers == 0 } {
+            break
         }
-        set net [[$inst findITerm $pin_name] getNet]
-        eco_destroy_wire $net
-        puts "eco: $inst_name/$pin_name had no access point, [$net getName] is routed again"
+        if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) } {
+            flow_error "detailed route left $markers violations"
+        }
+        # A route that stopped part way leaves the wires it had made, and
+        # a later route with the old wires kept goes only where a net is
+        # open: run 013's second pass kept 35 violations of its stopped
+        # first attempt through 64 iterations. The nets at each violation
+        # lose their wires and are routed again.
+        set names {}
+        foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+            if { [lsearch -exact $names $name] < 0 } {
+                lappend names $name
+            }
+        }
+        set nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if { $net == "NULL" } {
+                flow_error "detailed route: violation on $name, which is not in the database"
+            }
+            if { ![$net isSpecial] } {
+                lappend nets $net
+            }
+        }
+        if { [llength $nets] == 0 } {
+            flow_error "detailed route left $markers violations on no signal net"
+        }
+        foreach net $nets {
+            eco_destroy_wire $net
+        }
+        puts "eco: $markers violations on [llength $nets] signal nets, which are routed again"
     }
-    set markers [llength [regexp -all -inline -line {^violation type} [read [open $report]]]]
-    puts "eco detailed route: $markers violations left"
-    if { $markers > 0 } {
-        flow_error "detailed route left $markers violations"
-    }
+    puts "eco detailed route: 0 violations left"
 }
