@@ -187,26 +187,32 @@ route: groute
 # second one's routing leaves; a pass that finds nothing to repair routes
 # nothing.
 # Slow nets are split from pass ECO_SPLIT_FROM on (0: never).
-# Each finished pass is listed in 6_3_eco.progress under the stage's digest,
-# so a run of the same inputs that was ended goes on after the last listed
-# pass (as does eco_hold, with 6_4_hold.progress).
+# A pass after the first whose routing leaves violations (flow/eco_steps.tcl)
+# is rejected, and the passes end with the layout before it: in run 013 the
+# second pass kept 35 violations through four routes. Each finished pass is
+# listed in 6_3_eco.progress under the stage's digest, so a run of the same
+# inputs that was ended goes on after the last listed pass (as does
+# eco_hold, with 6_4_hold.progress).
 eco: route
 	@$(STAMP) eco --dir $(FLOW_DIR) --after route \
 	  --inputs flow/eco.tcl flow/eco_steps.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_ENV) \
 	  --outputs $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_3_eco.spef \
 	  -- sh -c 'passes="$(if $(filter 1,$(ECO_REPAIR)),$(ECO_PASSES),$(MAIN_MODE))"; \
-	            input=6_2_route; pass=0; done=0; progress=$(FLOW_DIR)/6_3_eco.progress; \
+	            input=6_2_route; pass=0; done=0; stop=; progress=$(FLOW_DIR)/6_3_eco.progress; \
 	            if [ -f $$progress ] && [ "$$(head -n 1 $$progress)" = "$$STAMP_DIGEST" ]; then \
-	              last=$$(tail -n 1 $$progress); \
-	              case "$$last" in [0-9]*) done=$${last%% *}; input=$${last#* };; esac; \
-	              [ -f $(FLOW_DIR)/$$input.odb ] && [ -f $(FLOW_DIR)/$$input.spef ] || { input=6_2_route; done=0; }; \
+	              last=$$(tail -n 1 $$progress); set -- $$last; \
+	              case "$$1" in [0-9]*) done=$$1; input=$$2; stop=$$3;; esac; \
+	              [ -f $(FLOW_DIR)/$$input.odb ] && [ -f $(FLOW_DIR)/$$input.spef ] || { input=6_2_route; done=0; stop=; }; \
 	            fi; \
 	            [ $$done -gt 0 ] || echo "$$STAMP_DIGEST" > $$progress; \
 	            for mode in $$passes; do \
 	              pass=$$((pass + 1)); output=6_3_eco_$$pass; \
 	              if [ $$pass -le $$done ]; then \
 	                echo "eco: pass $$pass kept from an earlier run of the same inputs"; continue; \
+	              fi; \
+	              if [ -n "$$stop" ]; then \
+	                echo "eco: pass $$pass not run, an earlier pass of the same inputs was rejected"; continue; \
 	              fi; \
 	              setup=0; [ "$$mode" = "$(MAIN_MODE)" ] && setup=1; \
 	              split=0; [ $(ECO_SPLIT_FROM) -gt 0 ] && [ $$pass -ge $(ECO_SPLIT_FROM) ] && split=1; \
@@ -216,8 +222,15 @@ eco: route
 	              done; \
 	              [ -n "$$attempts" ] || { echo "eco: ECO_ROUTE_ATTEMPTS is empty"; exit 1; }; \
 	              echo "eco: pass $$pass in $$mode, route attempts $$attempts, split $$split"; \
+	              log=$(FLOW_DIR)/logs/eco_$$pass.log; \
 	              ECO_MODE=$$mode ECO_SETUP=$$setup ECO_SPLIT=$$split ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	                ECO_ROUTE_ATTEMPTS=$$attempts $(OPENROAD) flow/eco.tcl || exit 1; \
+	                ECO_ROUTE_ATTEMPTS=$$attempts $(OPENROAD) flow/eco.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	              if [ $$status -ne 0 ]; then \
+	                [ $$pass -gt 1 ] && grep -q "FLW-0001. detailed route left" $$log || exit 1; \
+	                echo "eco: pass $$pass rejected, its routing left violations; the layout of pass $$((pass - 1)) stands"; \
+	                rm -f $(FLOW_DIR)/$$output.odb $(FLOW_DIR)/$$output.spef; \
+	                echo "$$pass $$input rejected" >> $$progress; stop=1; continue; \
+	              fi; \
 	              input=$$output; echo "$$pass $$output" >> $$progress; \
 	            done; \
 	            mv $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/6_3_eco.odb && \
@@ -248,7 +261,7 @@ eco: route
 # for 0.04 ps of setup. A loss of up to 1 ps is therefore kept: finish's
 # threshold swaps, which keep every wire, follow and repair setup at SS
 # (on run 012's ECO database one swap session took it from -10.4 to
-# +0.3 ps).
+# +0.3 ps). A pass whose routing leaves violations is rejected too.
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
@@ -273,8 +286,15 @@ eco_hold: eco
 	              if [ $$pass -le $$done ]; then \
 	                echo "eco hold: pass $$step kept from an earlier run of the same inputs"; continue; \
 	              fi; \
+	              log=$(FLOW_DIR)/logs/eco_hold_$$pass.log; \
 	              ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	                $(OPENROAD) flow/eco_hold.tcl || exit 1; \
+	                $(OPENROAD) flow/eco_hold.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	              if [ $$status -ne 0 ]; then \
+	                grep -q "FLW-0001. detailed route left" $$log || exit 1; \
+	                echo "eco hold: pass $$step rejected, its routing left violations"; \
+	                rm -f $(FLOW_DIR)/$$output.odb $(FLOW_DIR)/$$output.spef; \
+	                echo "$$pass $$input $$setup" >> $$progress; continue; \
+	              fi; \
 	              if cmp -s $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/$$output.odb; then \
 	                echo "eco hold: pass $$step changed nothing"; input=$$output; \
 	                echo "$$pass $$input $$setup" >> $$progress; continue; \
