@@ -124,11 +124,63 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 #  Detailed routing of the touched nets
 # ----------------------------------------------------------------------------
-# The other wires are kept. eco_detailed_route removes the wires of a net at
-# a pin without access point and tries again, and after
-# ECO_HOLD_ROUTE_ATTEMPTS such stops every signal wire.
-set ::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_HOLD_ROUTE_ATTEMPTS)
-eco_detailed_route [flow_path reports/$::env(ECO_OUTPUT)_drc.rpt]
+# The other wires are kept. A route that stops at a pin without access point
+# (DRT-1231) leaves the wires it had made: in run 013 the first hold pass
+# stopped at u_rmw.g_bank[0].data[10]/D, an unchanged flop, 30% into its
+# first iteration with 49 violations, and the next route of that session
+# began with them and ended with 226. So the first stop ends the session
+# (exit 5, the net's name in ECO_RESTART_FILE), and make runs the pass again
+# from its input with the wires of the nets named so far (ECO_CLEAR_NETS)
+# removed before routing. eco_detailed_route then handles what is left: the
+# nets at any violation are routed again, and after ECO_HOLD_ROUTE_ATTEMPTS
+# stops every signal wire goes.
+set drc_report [flow_path reports/$::env(ECO_OUTPUT)_drc.rpt]
+if { [info exists ::env(ECO_CLEAR_NETS)] } {
+    foreach name [split [string trim $::env(ECO_CLEAR_NETS)]] {
+        if { $name == "" } {
+            continue
+        }
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+            flow_error "ECO_CLEAR_NETS names $name, which is not in the database"
+        }
+        eco_destroy_wire $net
+        puts "eco hold $mode $corner: $name loses its wires before routing (no access point in an earlier run of this pass)"
+    }
+}
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -droute_end_iter $::env(DROUTE_END_ITERATION) \
+        -output_drc $drc_report \
+        -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if { $failed } {
+    if { [info exists ::env(ECO_RESTART_FILE)]
+         && [regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+        set inst [$block findInst $inst_name]
+        if { $inst == "NULL" } {
+            flow_error "detailed route stopped at $inst_name/$pin_name, which is not in the database"
+        }
+        set name [[[$inst findITerm $pin_name] getNet] getName]
+        set handle [open $::env(ECO_RESTART_FILE) w]
+        puts $handle $name
+        close $handle
+        puts "eco hold $mode $corner: $inst_name/$pin_name had no access point; the pass starts again with $name cleared"
+        exit 5
+    }
+    flow_error "detailed route stopped: $message"
+}
+set handle [open $drc_report]
+set markers [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+close $handle
+if { $markers > 0 } {
+    set ::env(ECO_ROUTE_ATTEMPTS) $::env(ECO_HOLD_ROUTE_ATTEMPTS)
+    eco_detailed_route $drc_report
+} else {
+    puts "eco detailed route: 0 violations left"
+}
 global_connect
 check_supply_pins
 

@@ -286,9 +286,17 @@ eco_hold: eco
 	              if [ $$pass -le $$done ]; then \
 	                echo "eco hold: pass $$step kept from an earlier run of the same inputs"; continue; \
 	              fi; \
-	              log=$(FLOW_DIR)/logs/eco_hold_$$pass.log; \
-	              ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	                $(OPENROAD) flow/eco_hold.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	              log=$(FLOW_DIR)/logs/eco_hold_$$pass.log; restart=$(FLOW_DIR)/logs/eco_hold_$$pass.restart; \
+	              clear=; tries=0; \
+	              while :; do \
+	                rm -f $$restart; \
+	                ECO_HOLD_MODE=$${step%%:*} ECO_HOLD_CORNER=$${step##*:} ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	                  ECO_CLEAR_NETS="$$clear" ECO_RESTART_FILE=$$restart \
+	                  $(OPENROAD) flow/eco_hold.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	                [ $$status -eq 5 ] && [ -s $$restart ] && [ $$tries -lt $(ECO_HOLD_ROUTE_ATTEMPTS) ] || break; \
+	                clear="$$clear $$(cat $$restart)"; tries=$$((tries + 1)); \
+	                echo "eco hold: pass $$step starts again, wires removed before routing:$$clear"; \
+	              done; \
 	              if [ $$status -ne 0 ]; then \
 	                grep -q "FLW-0001. detailed route left" $$log || exit 1; \
 	                echo "eco hold: pass $$step rejected, its routing left violations"; \
