@@ -20,4 +20,6 @@ set worst [sta::worst_slack -max]
 if { $worst == "INF" || ![string is double -strict $worst] } {
     flow_error "no setup slack in $::env(ECO_INPUT)"
 }
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 \
+    > [flow_path reports/$::env(ECO_INPUT)_setup.rpt]
 puts [format "eco setup check %s %s slow: %.2f ps" $::env(ECO_INPUT) $::env(MAIN_MODE) $worst]

@@ -70,7 +70,7 @@ export ECO_PAD_SITES        ?= 1
 export ECO_ROUTE_ATTEMPTS   ?= 0 3
 export ECO_HOLD_PASSES      ?= shift:fast func120:fast func60:fast shift:typical func120:typical func60:typical
 export ECO_HOLD_SETUP_LOSS_PS ?= 1
-export ECO_HOLD_SETUP_FLOOR_PS ?= 0
+export ECO_HOLD_SETUP_FLOOR_PS ?= -10
 export ECO_HOLD_PASS_MARGIN_PS ?= 6
 export ECO_HOLD_ROUTE_ATTEMPTS ?= 3
 export ECO_TYPICAL_LIBS     := $(foreach v,$(ALL_VTS),$(call cell_libs,$(call vt_name,$(v)),TT))
@@ -261,7 +261,14 @@ eco: route
 # for 0.04 ps of setup. A loss of up to 1 ps is therefore kept: finish's
 # threshold swaps, which keep every wire, follow and repair setup at SS
 # (on run 012's ECO database one swap session took it from -10.4 to
-# +0.3 ps). A pass whose routing leaves violations is rejected too.
+# +0.3 ps). In run 013 the shift pass at FF, which mended two endpoints at
+# -2.7 and -2.1 ps with 39 buffers, moved the reading from +1.23 to -6.03
+# ps and was rejected, again leaving a sure hold miss. A hold miss needs new
+# wires, while setup within what the swaps have recovered (10.7 ps in run
+# 012, 5.6 ps in run 013's ECO) needs none, so the floor is -10 ps. The
+# worst setup path of each reading is written beside its database
+# (reports/NAME_setup.rpt). A pass whose routing leaves violations is
+# rejected too.
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
 	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
