@@ -133,6 +133,61 @@ routing and was routing when the run was ended::
     eco func120: 53 cells new or moved, 105 nets to route again
     eco: u_rmw.g_bank\[0\].data\[10\]/D had no access point, u_rmw.merged\[10\] is routed again
 
+Continuation from the routed ECO
+================================
+
+On 2026-12-28 the run was continued in a clean clone of main, its build
+folder linked to the one above (every stage up to route up to date by
+content, 12 threads, empty HOME), with ``make gds THREADS=12`` and then
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (/var/cache/rel14_run.sh
+outside the repository). The routed ECO had been ended in its second pass,
+and its stage starts again from 6_2_route, so bfe6daa lists each finished
+pass of the ECO and hold stages under the stage's digest and goes on after
+the last one. Pass 1's database of the ended run (inputs unchanged) was
+listed by hand under the new digest (``stamp.py --digest``) and kept.
+
+4. Pass 2 on bfe6daa repeated the ended run's repair to the figure (setup
+   +1.4 ps in the ECO's reading, 53 cells, 105 nets), which shows the
+   repair repeats at 12 threads. Its first route stopped 30% into its first
+   iteration at u_rmw.g_bank[0].data[10]/D (DRT-1231, an unchanged flop),
+   after the violations had risen from 0 at 20% to 35 at 30%. The next
+   route began with them and ended after 64 iterations with the same 35
+   (21 shorts, 2 spacing, 2 end-of-line spacing, 9 end-of-line keep-out, 1
+   cut short, on 24 nets, among them u_raster.g_gate[1].u_gate.gclk_clone7)::
+
+       violation type: Short srcs: net:_009017_ net:_045184_
+         bbox = (31.9040, 120.0000) - (31.9890, 120.0320) on Layer M6
+       ... 10 more on this pair, 4 um apart along y = 120.0 ...
+
+   With 8607c10, a route that ends with violations removes the wires of
+   the nets at them and routes again; twice this gave the same 35
+   violations at the same places, and the fourth route was stopped. 1f89aa9
+   rejects a later ECO pass whose routing leaves violations, and the
+   stage's result is then the pass before it. Pass 2 was listed as
+   rejected by hand from that log (eco_steps.tcl unchanged since), so the
+   ECO's layout is pass 1's: setup -4.2 ps at SS in the ECO's three-corner
+   reading, +1.23 ps in the one-corner setup check that eco_hold makes
+   first, no pin over the slew limit, hold +4.0 ps at FF in func120.
+5. The first hold pass (shift at FF, 1f89aa9) read two misses,
+   u_tiles.map_write_word[16]/SI at -2.7 ps and
+   u_axi_stage_east.main_valid/D at -2.1 ps, and added 39 buffers. Its
+   route stopped at the same pin, again 30% into the first iteration, with
+   49 violations; the next route in that session began with them and had
+   226 at the end of its first iteration. It was stopped.
+6. With 207abc0 a hold pass whose route stops at a pin without access
+   point ends its session, and make runs the pass again from its input with
+   that pin's net (u_rmw.merged[10]) cleared before routing. The repeated
+   pass routed to 0 violations (177 after the first iteration, then 20, 17,
+   0) and read hold +5.1 ps at FF in shift, in 34.0 minutes. The setup
+   check then read -6.03 ps at SS against +1.23 ps before, and the pass was
+   rejected by the rule of the time (a loss over 1 ps to below 0 ps),
+   which would have left both hold misses in the layout.
+7. de335c6 rejects a hold pass only below -10 ps, within what finish's
+   threshold swaps have recovered without new wires (10.7 ps in run 012,
+   5.6 ps in this run's ECO pass 2), and writes the worst setup path of
+   every reading to reports/NAME_setup.rpt. The hold stage started again
+   from the ECO's layout.
+
 Early sign-off
 ==============
 

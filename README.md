@@ -33,9 +33,11 @@ ahb_hreadyout stayed low after an hresetn fall until the next hclk edge,
 hresetn was constrained at 1,800 ps instead of the bus's 2,000, and the
 shift constraints held scan_en at 1, leaving every gated register untimed
 in shift. The mended design has not been laid out to the end: its layout
-(run 013) reached detailed routing with 0 violations and was ended in the
-routed ECO (runs/013_repairs_rebuild.rst). The figures below are run
-010's, from release 1.0's layout, unless a row says otherwise.
+(run 013) is routed with 0 violations and has passed the routed ECO
+(setup +1.23 ps at SS in the flow's one-corner reading); it was ended in
+the hold repair on the routed layout, before finishing, stream-out and
+sign-off (runs/013_repairs_rebuild.rst). The figures below are run 010's,
+from release 1.0's layout, unless a row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -81,10 +83,9 @@ check of the fetch-against-retire bounds, and on the placed database
 `signoff run --early`, the scan shift simulation, the floorplan and scan
 check and the placement timing reports, and on the synthesized netlist the
 check that shift times every register (tests/constraints). `.ci/run` installs what it needs
-and runs it with an empty HOME; on a clean checkout of db2b81f it took
-46.7 minutes (10 of 10 steps passed) on a slower machine that a layout run
-shared at low priority, and 23.1 minutes at 78cdc02 on a machine of its
-own.
+and runs it with an empty HOME; on a clean checkout of de335c6 it took
+42.6 minutes (10 of 10 steps passed) at low priority beside a layout run,
+and 23.1 minutes at 78cdc02 on a faster machine of its own.
 
 ## Building the layout
 
@@ -100,8 +101,9 @@ and on the routed netlist. From an empty build folder it takes about five
 hours at the default 8 threads and about 21 GB of memory in the routed
 ECO; run no other layout job beside it. FLOW_DIR names the run folder and
 SIGNOFF_ARGS="-D flow=FOLDER" points the sign-off at it. Stages restart
-from the first one whose inputs changed by content; run every target of a
-folder at the thread count that built it. `make views` writes the hand-off
+from the first one whose inputs changed by content, and the routed ECO
+and hold stages, ended part way, go on after their last finished pass;
+run every target of a folder at the thread count that built it. `make views` writes the hand-off
 views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC a mode)
 and `make views-open` opens each in the tool that consumes it
 (doc/integration.rst). `make picture` draws runs/floorplan.png. Stage
@@ -110,12 +112,18 @@ times and stage targets are in the run records (runs/index.rst).
 ## Open items
 
 - The five mends of c01de07 and ac33638 are not on a signed-off layout:
-  run 013 reached detailed routing (0 violations) and the routed ECO's
-  first pass (setup -62.5 to -4.2 ps at SS, no slew pin over) and was
-  ended in its second pass, so release 1.0
-  with its five faults is the only signed-off layout
+  run 013 is routed (0 violations), its routed ECO kept the first pass
+  (setup -62.5 to -4.2 ps at SS in the ECO's reading, +1.23 ps in the
+  one-corner check, no slew pin over) and rejected the second, whose
+  routing kept 35 violations, and it was ended in the hold repair, so
+  release 1.0 with its five faults is the only signed-off layout
   (runs/013_repairs_rebuild.rst). No ECO of release 1.0's layout was made
-  for them.
+  for them, so no ECO script or metal patch of it exists.
+- Routing with the old wires kept stops at u_rmw.g_bank[0].data[10]/D
+  (DRT-1231, an unchanged flop) on run 013's ECO layout, and the stopped
+  route's wires leave violations that later routes in the same session do
+  not clear. The hold passes start again with that net cleared; the routed
+  ECO's later passes are rejected instead (flow/route.mk).
 - The new clock tree's figures after detailed routing are still
   predictions (runs/012_release_11_rebuild.rst).
 - Clock-mux switching on the routed netlist (`clock_mux_layout` in
