@@ -188,6 +188,93 @@ listed by hand under the new digest (``stamp.py --digest``) and kept.
    every reading to reports/NAME_setup.rpt. The hold stage started again
    from the ECO's layout.
 
+   The passes that followed read nothing within the 6 ps margin, so the
+   stage kept the shift pass alone (59.9 minutes in all)::
+
+       eco hold shift fast before repair: hold -2.7 ps (2 endpoints), setup 576.3 ps
+       eco hold shift fast after routing: hold 5.1 ps (0 endpoints), setup 576.3 ps
+       eco hold: pass shift:fast kept, setup at SS -6.03 ps
+       eco hold func120 fast before repair: hold 6.1 ps (0 endpoints), setup 174.3 ps
+       eco hold func60 fast before repair: hold 6.1 ps (0 endpoints), setup 174.3 ps
+       eco hold shift typical before repair: hold 15.8 ps (0 endpoints), setup 528.7 ps
+       eco hold func120 typical before repair: hold 19.1 ps (0 endpoints), setup 122.7 ps
+
+8. finish (558 s) set 13 clock-mux cells to SLVT and swapped 49 cells to
+   SLVT for setup (its reading: -11.5 ps, then +0.9 ps; SLVT 16.9%), and
+   gds took 25 s. The first ``make signoff THREADS=8`` began to build the
+   clock tree again and was stopped at once: the stages whose command runs
+   OpenROAD inside ``sh -c`` (cts, groute, eco, eco_hold) keep the thread
+   count in their digest, so a folder built at 12 threads must be signed
+   off at 12 (``make signoff THREADS=12 SIGNOFF_ARGS=--record``). The cts
+   database was untouched; its stamp was written again with the digest it
+   had, and every stage read up to date.
+
+Sign-off
+========
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on this layout: SIGNOFF
+FAIL, 24 checks passed and three failed on one item each (verdict.txt)::
+
+    FAIL  crossings    15 of 16 items passed
+            fail unlisted/shift: 8 crossings with no [[crossing]] entry: core_rst_n
+                 (asynchronous) to u_core_reset_sync.reset_meta (scan_clk), ...
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        59 of 60 items passed
+            fail hold/shift/FF: -0.001621 ns (at least 0), seg_valid to u_ingress.main_valid_q/D;
+                 2 of 38980 endpoints miss, by 0.001853 ns in all
+
+* crossings in shift: with scan_en timed in shift, the reset
+  synchronizers and the pixel mux's synchronizers show crossings in shift
+  that the configuration's entries, written for the functional modes, do
+  not name. They need entries of their own for shift in
+  signoff/ink_compositor.toml, with a written reason each.
+* port_buffers: placement's buffer_ports reads the main mode's
+  constraints, in which scan_en is held at 0, and skips an input under
+  case analysis. While shift also held it (release 1.0), the rule did not
+  apply to scan_en; now that shift times scan_en as an input, it does.
+  The port needs its buffer inserted by name (insert_buffer), at
+  placement or by an ECO on the routed layout.
+* hold in shift at FF: the path runs from seg_valid through four hold
+  buffers, all in SLVT, to u_ingress.main_valid_q/D, against the same
+  reference register (u_rmw.fetch_copy[52]/CLK) that the hold pass used.
+  The hold pass left every shift endpoint at 5.1 ps or more; finish's
+  threshold swaps then repaired setup in func120 with no hold check in
+  shift, and the miss is theirs. The swaps need a hold guard in every
+  mode, or a hold pass after them.
+
+Figures of this layout (the sign-off's timing, tests/layout, make
+mux-layout, make views-open):
+
+===============================  ==============================  ==============================
+Figure                           Run 010 (release 1.0)           Run 013
+===============================  ==============================  ==============================
+setup, worst (func120, SS)       +1.1 ps                         +1.4 ps
+hold, worst                      +7.7 ps (FF)                    -1.6 ps (shift, FF); +6.1 ps
+                                                                 in func120 and func60 at FF
+clk_core skew / insertion (SS)   59.0 / 333.3 ps                 60.9 / 334.8 ps
+pixel skew / insertion (SS)      64.5 / 390.1 ps (pix_hi)        55.3 / 373.5 ps (pix_hi),
+                                                                 375.7 ps (pix_lo)
+hclk skew (SS)                   9.2 ps                          10.3 ps
+Gray line-count spread (SS)      123.5 ps                        135.3 ps
+SLVT share                       16.6%                           16.9%
+utilization, routed              55.2%                           55.4%
+cells (without fill and decap)   102,954                         104,113
+pixel leaf low phase (SS)        1,383.9 ps (limit 1,417.2)      1,404.4 ps
+core leaf low phase (SS)         421.0 ps (limit 444.4)          436.8 ps
+pass-through west inputs setup   10.1 ps (SS)                    6.9 ps (SS)
+===============================  ==============================  ==============================
+
+The clock-mux simulation on the routed netlist (mux_layout.txt) still
+fails at zero tolerance, by 12.8 ps at the pixel leaf where release 1.0
+missed by 33.3 ps; every switch is clean. The new tree's figures after
+routing (insertion, skew) are now measured, no longer predicted. The
+views open in the tools that consume them (views_open.txt); the hand-off
+SDC of shift at FF reads the same -1.6 ps hold path. Scan shift through
+every chain on the routed database, the four-state reset simulation and
+the cell-model clock-mux simulation pass.
+
 Early sign-off
 ==============
 
@@ -201,12 +288,14 @@ simulation passes on the placed database.
 What failed or was not checked
 ==============================
 
-* The layout did not reach sign-off. At the pace above, the routed ECO's
-  later passes, the hold passes, finish and the checks after the layout
-  need about three hours more, which did not fit in the time left, and the
-  run was ended in the routed ECO's second pass. No SIGNOFF verdict, no layout targets, no
-  scan shift, four-state or clock-mux simulation on this layout and no
-  views exist, so the mends are not yet signed off on a layout.
+* Sign-off fails on three items (above), listed in signoff/pending, so the mends are still not on a
+  signed-off layout, and no release was made from this layout.
+* The hold stage's rejection floor (-10 ps) was set from two swap
+  sessions' recovery, not from a rule of the specification.
+* Pass 2 of the routed ECO and the restarted hold pass rest on progress
+  files written by hand from the logs of runs that were stopped (items 4
+  and 4 to 6 above); a run from an empty folder with the committed flow
+  makes those passes itself.
 * The shift false path and the functional one rest on their written
   reasons and on the benches' checks of ahb_hreadyout in reset; no timing
   of the excepted path was made beyond the reading above.

@@ -28,5 +28,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold    Overflow  
 010    673a7e5 / 0760f51           signoff   +1.1     0       +7.7    0         0      102,954      010_hold_eco.rst
 011    673a7e5 / 5a9df19           tree      -        -       -       -         -      -            011_duty_cycle.rst
 012    673a7e5 / 53b9a15           eco       -10.4    -       +7.3    0         0      -            012_release_11_rebuild.rst
-013    c01de07 / ac33638           eco       -4.2     -       +4.0    0         0      -            013_repairs_rebuild.rst
+013    c01de07 / de335c6           signoff   +1.4     0       -1.6    0         0      104,113      013_repairs_rebuild.rst
 =====  ==========================  ========  =======  ======  ======  ========  =====  ===========  ==========

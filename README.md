@@ -16,7 +16,7 @@ fabric's 256-bit read-data channel from its west edge to its east edge.
 
 runs/floorplan.png (`make picture`) shows the 13 macros, the density of
 standard cells and each domain's clock trunk from its port to the taps;
-runs/layout_routed.png is the routed layout. Both are drawn from run 010.
+runs/layout_routed.png is the routed layout. Both are drawn from run 013.
 
 ## Status
 
@@ -32,32 +32,34 @@ drops inside one hclk period could leave POOL_EXHAUSTED and irq low,
 ahb_hreadyout stayed low after an hresetn fall until the next hclk edge,
 hresetn was constrained at 1,800 ps instead of the bus's 2,000, and the
 shift constraints held scan_en at 1, leaving every gated register untimed
-in shift. The mended design has not been laid out to the end: its layout
-(run 013) is routed with 0 violations and has passed the routed ECO
-(setup +1.23 ps at SS in the flow's one-corner reading); it was ended in
-the hold repair on the routed layout, before finishing, stream-out and
-sign-off (runs/013_repairs_rebuild.rst). The figures below are run 010's,
-from release 1.0's layout, unless a row says otherwise.
+in shift. The mended design's layout (run 013, flow de335c6) is finished
+and streamed out, and `make signoff` on it gives **SIGNOFF FAIL** with 24
+checks passed and three items failed: scan_en has no port buffer
+(electrical), hold in shift at FF is -1.6 ps on 2 of 38,980 endpoints
+(slack), and 8 crossings in shift have no entry (crossings), each listed
+in signoff/pending with its cause (runs/013_repairs_rebuild.rst). So the
+mends are not yet on a signed-off layout. The table gives run 013's
+figures where a row names it, and release 1.0's (run 010) elsewhere.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Size | about 50,000 cells, corrected to about 87,000 at LANES 8 (doc/plan.rst, section 1) | 86,114 synthesized; 102,954 routed with taps, tree and repair cells | 001, 010 | as corrected |
-| Setup, func120 / func60 / shift | WNS >= 0 at SS, TT, FF | +1.1 ps at SS in func120, the worst | 010 | met |
-| Hold | >= 0 at SS, TT, FF | +7.7 ps at FF, the worst | 010 | met |
+| Size | about 50,000 cells, corrected to about 87,000 at LANES 8 (doc/plan.rst, section 1) | 86,439 synthesized; 104,113 routed with taps, tree and repair cells | 001, 013 | as corrected |
+| Setup, func120 / func60 / shift | WNS >= 0 at SS, TT, FF | +1.4 ps at SS in func120, the worst | 013 | met |
+| Hold | >= 0 at SS, TT, FF | -1.6 ps at FF in shift on 2 endpoints; +6.1 ps at FF in func120 and func60 | 013 | missed (signoff/pending) |
 | Slew | Liberty's 320 ps | no pin over | 010 | met |
-| Port buffers, port budgets, uncertainty, crossings, clock trees | as the locked limits | sdc, constrained, exceptions, clocks pass | 010 | met |
-| Skew | 80 ps per domain, both pixel modes | clk_core 59.0, pixel 64.5, hclk 9.2 ps at SS | 010 | met |
-| Insertion delay | 350 ps clk_core, 420 ps pixel | 333.3 and 390.1 ps at SS | 010 | met |
-| Gray line-count spread | one core period (888.8 ps) | 123.5 ps at SS | 010 | met |
-| SLVT share | at most 32% | 16.6% | 010 | met |
+| Port buffers, port budgets, uncertainty, crossings, clock trees | as the locked limits | sdc, constrained, exceptions, clocks pass; port_buffers fails on scan_en | 013 | missed (signoff/pending) |
+| Skew | 80 ps per domain, both pixel modes | clk_core 60.9, pixel 55.3, hclk 10.3 ps at SS | 013 | met |
+| Insertion delay | 350 ps clk_core, 420 ps pixel | 334.8 and 375.7 ps at SS | 013 | met |
+| Gray line-count spread | one core period (888.8 ps) | 135.3 ps at SS | 013 | met |
+| SLVT share | at most 32% | 16.9% | 013 | met |
 | Static IR drop | 3% per rail | 1.33% VDD, 1.25% VSS; 94.4 mW on the workload at TT | 010 | met |
-| Utilization, outline | 53%, 2:1 | 53.0% placed, 55.2% routed; 164.00 x 328.05 um | 006, 010 | met |
+| Utilization, outline | 53%, 2:1 | 53.0% placed (run 006), 55.4% routed; 164.00 x 328.05 um | 006, 013 | met |
 | Pixel latency | at most 7, equal in both modes | 6 pixel clocks | bench, 010 | met |
 | Queue insertion, pixel rate | one segment a cycle, no stall | 100%, 100% | bench, 010 | met |
-| Clock-mux switching | no pulse shorter than the faster clock's high phase | cell models: 9 of 9 pass; routed netlist: switches clean, low phase 1,383.9 ps against 1,417.2 ps at the pixel leaf at SS | 010 | missed on the layout (Open items) |
+| Clock-mux switching | no pulse shorter than the faster clock's high phase | cell models: 9 of 9 pass; routed netlist: switches clean, low phase 1,404.4 ps against 1,417.2 ps at the pixel leaf at SS | 013 | missed on the layout (Open items) |
 | Bench | BENCH PASS in every run | 12 of 12 runs | 010 | met |
 | Reset, four-state | no control output unknown after reset | 82 checks pass; 84 with the hreadyout checks at db2b81f | 010 | met |
-| Scan shift | every chain shifts | 16 of 16 chains on the routed database | 010 | met |
+| Scan shift | every chain shifts | 16 of 16 chains on the routed database | 013 | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.1% branches | 010 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 010 | met |
 | Routing, DRC, LVS, RTL correspondence | SIGNOFF PASS | pass; 0 routing violations; 50,039 DRC markers in 16 rules that stock blocks also break are not judged by the tool; 12,245 of 12,301 registers' next states proved, 0 differences in 64 random runs | 010 | met |
@@ -112,11 +114,10 @@ times and stage targets are in the run records (runs/index.rst).
 ## Open items
 
 - The five mends of c01de07 and ac33638 are not on a signed-off layout:
-  run 013 is routed (0 violations), its routed ECO kept the first pass
-  (setup -62.5 to -4.2 ps at SS in the ECO's reading, +1.23 ps in the
-  one-corner check, no slew pin over) and rejected the second, whose
-  routing kept 35 violations, and it was ended in the hold repair, so
-  release 1.0 with its five faults is the only signed-off layout
+  run 013's sign-off fails on scan_en's port buffer, two shift hold
+  paths at FF that finish's threshold swaps broke (they check no hold in
+  shift), and 8 shift crossings without an entry, so release 1.0 with its
+  five faults is the only signed-off layout
   (runs/013_repairs_rebuild.rst). No ECO of release 1.0's layout was made
   for them, so no ECO script or metal patch of it exists.
 - Routing with the old wires kept stops at u_rmw.g_bank[0].data[10]/D
@@ -124,8 +125,9 @@ times and stage targets are in the run records (runs/index.rst).
   route's wires leave violations that later routes in the same session do
   not clear. The hold passes start again with that net cleared; the routed
   ECO's later passes are rejected instead (flow/route.mk).
-- The new clock tree's figures after detailed routing are still
-  predictions (runs/012_release_11_rebuild.rst).
+- Stages whose command runs OpenROAD inside `sh -c` (cts, groute, eco,
+  eco_hold) keep the thread count in their digest, so a folder must be
+  signed off at the thread count that built it (run 013: 12).
 - Clock-mux switching on the routed netlist (`clock_mux_layout` in
   signoff/pending): every switch is clean, but the clock cells delay a fall
   more than a rise, so the low phase at the leaves is 23 to 33 ps short at
