@@ -26,6 +26,7 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source [file join $flow_scripts eco_steps.tcl]
+source [file join $flow_scripts port_buffers.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 set mode $::env(ECO_HOLD_MODE)
@@ -93,7 +94,16 @@ proc hold_worst { count } {
 set before [hold_figures "before repair"]
 hold_worst 12
 
-if { [dict get $before hold] >= $margin } {
+# Inputs that the placement's buffer_ports passed over get their buffer in a
+# pass of the main mode, whose constraints it read (flow/port_buffers.tcl);
+# the repair below then sees it.
+set unbuffered [list]
+if { $mode == $::env(MAIN_MODE) } {
+    set unbuffered [unbuffered_input_ports]
+}
+puts "eco hold $mode $corner: inputs without a port buffer: [expr { [llength $unbuffered] ? $unbuffered : {none} }]"
+
+if { [dict get $before hold] >= $margin && [llength $unbuffered] == 0 } {
     puts "eco hold $mode $corner: no endpoint within $margin ps, nothing to route"
     file copy -force [flow_path $::env(ECO_INPUT).odb] [flow_path $::env(ECO_OUTPUT).odb]
     file copy -force [flow_path $::env(ECO_INPUT).spef] [flow_path $::env(ECO_OUTPUT).spef]
@@ -106,6 +116,9 @@ if { [dict get $before hold] >= $margin } {
 set placed [eco_placement]
 set connected [eco_connections]
 global_route -start_incremental
+foreach inst [buffer_input_ports $unbuffered BUFx4_ASAP7_75t_$::env(FLOP_VT)] {
+    puts "eco hold $mode $corner: port buffer $inst"
+}
 repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 hold_figures "after repair"
 

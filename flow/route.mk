@@ -103,7 +103,7 @@ ECO_ENV   := $(ROUTE_ENV) ECO_REPAIR ECO_PASSES ECO_SPLIT_FROM ECO_SPLIT_BUFFER 
              DROUTE_END_ITERATION
 ECO_HOLD_ENV := $(ROUTE_ENV) ECO_HOLD_PASSES ECO_HOLD_PASS_MARGIN_PS ECO_HOLD_ROUTE_ATTEMPTS ECO_HOLD_SETUP_LOSS_PS \
              ECO_HOLD_SETUP_FLOOR_PS \
-             ECO_PAD_SITES DROUTE_END_ITERATION SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS
+             ECO_PAD_SITES DROUTE_END_ITERATION SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS FLOP_VT
 REPORT_ENV = MODE STAGE STAGE_DB STAGE_SPEF PARASITICS PORT_SKEW_CHECK_PS \
              SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
              SHIFT_CLOCK REPAIR_TEST_PORTS
@@ -271,7 +271,7 @@ eco: route
 # rejected too.
 eco_hold: eco
 	@$(STAMP) eco_hold --dir $(FLOW_DIR) --after eco \
-	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --inputs flow/eco_hold.tcl flow/eco_steps.tcl flow/eco_setup_check.tcl flow/port_buffers.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env $(ECO_HOLD_ENV) \
 	  --outputs $(FLOW_DIR)/6_4_hold.odb $(FLOW_DIR)/6_4_hold.spef \
 	  -- sh -c 'setup_at_ss() { ECO_INPUT=$$1 $(OPENROAD) flow/eco_setup_check.tcl \
