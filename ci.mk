@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ink_compositor.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci test-model bench unit function early scan-shift signoff signoff-run scan-shift-routed \
-        mux-layout shift-clocks \
+        mux-layout shift-clocks flow-steps \
         ci-check-floorplan ci-scan-shift ci-early
 
 # ----------------------------------------------------------------------------
@@ -80,6 +80,7 @@ signoff: gds
 #   8       flow through placement
 #   3       sign-off function
 #   1, 4    model tests, then unit benches
+#   2, 3    the formal check, the flow steps on their test design
 #   15      the checks of the placed database, once placement has passed
 #
 # A step added at the end of the list starts as soon as enough cores are
@@ -99,6 +100,10 @@ ci-scan-shift:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+# the port buffers and the finish stage's hold guard on a test design
+flow-steps:
+	bash tests/flow_steps/run.sh
+
 # the shift constraints on the synthesized netlist
 shift-clocks: synth
 	$(OPENROAD) tests/constraints/shift_clocks.tcl
@@ -114,4 +119,5 @@ ci:
 	  --threads 1 --after "flow through placement" "floorplan and scan check=$(MAKE) ci-check-floorplan THREADS=1" \
 	  --threads 1 --after "flow through placement" "placement timing=$(MAKE) place THREADS=1" \
 	  --threads 1 --after "flow through placement" "shift constraints=$(MAKE) shift-clocks THREADS=1" \
-	  --threads 2 "fetch-against-retire proof=bash tests/formal/run.sh"
+	  --threads 2 "fetch-against-retire proof=bash tests/formal/run.sh" \
+	  --threads 3 "flow steps=$(MAKE) flow-steps"

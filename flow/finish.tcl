@@ -1,6 +1,8 @@
 # ============================================================================
 #  finish.tcl   Fill, final checks and hand-off views of the layout
 # ============================================================================
+# Starts from the threshold swaps' database, read for hold in every mode and
+# corner (flow/finish_guard.py).
 
 set flow_scripts [file dirname [info script]]
 source [file join $flow_scripts load.tcl]
@@ -8,43 +10,9 @@ source [file join $flow_scripts timing.tcl]
 source [file join $flow_scripts checks.tcl]
 source [file join $flow_scripts corners.tcl]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-load_corners 6_4_hold.odb
+load_corners 6_5_swap.odb
 read_built_sdc $::env(MAIN_MODE)
-
-# ----------------------------------------------------------------------------
-#  Clock muxes in SLVT
-# ----------------------------------------------------------------------------
-# The muxes at the clock ports come from the RTL in RVT, and stand ahead of
-# every register of their domain. The pixel clock passes three of them (97 ps
-# of its 428.5 ps insertion at SS in run 009), so they take SLVT like the
-# tree's own cells. A swap keeps the footprint and the wires.
 set block [ord::get_db_block]
-set clock_cells 0
-foreach entry $::env(TREE_DOMAINS) {
-    set fields [split $entry :]
-    foreach prefix [concat [lindex $fields 0] [lrange $fields 2 end]] {
-        foreach inst [$block getInsts] {
-            set master [[$inst getMaster] getName]
-            if { ![string match "$prefix.*" [$inst getName]]
-                 || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
-                 || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] } {
-                continue
-            }
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${stem}SL] 0]
-            incr clock_cells
-        }
-    }
-}
-puts "clock mux cells in SLVT: $clock_cells"
-
-# ----------------------------------------------------------------------------
-#  Setup repair by threshold swaps
-# ----------------------------------------------------------------------------
-source [file join $flow_scripts vt_swap.tcl]
-foreach corner {slow fast} {
-    read_spef -corner $corner [flow_path 6_4_hold.spef]
-}
-swap_to_slvt $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_MAX_PCT)
 
 # ----------------------------------------------------------------------------
 #  Fill and supplies

@@ -67,6 +67,10 @@ export ECO_SETUP_MARGIN_PS  ?= 5
 export ECO_HOLD_MARGIN_PS   ?= 12
 export ECO_SLEW_MARGIN_PCT  ?= 10
 export ECO_PAD_SITES        ?= 1
+export FINISH_HOLD_MARGIN_PS ?= 2
+export FINISH_SWAP_ROUNDS   ?= 4
+export FINISH_CHECK_JOBS    ?= 5
+export FINISH_CHECK_THREADS ?= 2
 export ECO_ROUTE_ATTEMPTS   ?= 0 3
 export ECO_HOLD_PASSES      ?= shift:fast func120:fast func60:fast shift:typical func120:typical func60:typical
 export ECO_HOLD_SETUP_LOSS_PS ?= 1
@@ -333,13 +337,29 @@ eco_hold: eco
 # ----------------------------------------------------------------------------
 #  Finishing and stream-out
 # ----------------------------------------------------------------------------
+# The clock muxes' and the threshold swaps' cell changes come after the hold
+# stage, so flow/finish_guard.py reads each set of swaps for hold in every
+# mode and corner, one session each (FINISH_CHECK_JOBS side by side), and
+# keeps the cells of paths below FINISH_HOLD_MARGIN_PS as they are in the
+# next set, for up to FINISH_SWAP_ROUNDS sets. The final database, after
+# fill and extraction, is read again in every mode and corner, and a hold
+# slack below 0 in any reading fails the stage.
+FINISH_GUARD = python3 flow/finish_guard.py --modes "$(MODES)" --corners "slow typical fast" \
+	  --margin $(FINISH_HOLD_MARGIN_PS) --jobs $(FINISH_CHECK_JOBS) \
+	  --check-openroad "openroad -no_init -no_splash -exit -threads $(FINISH_CHECK_THREADS)"
+
 finish: eco_hold
 	@$(STAMP) finish --dir $(FLOW_DIR) --after eco_hold \
-	  --inputs flow/finish.tcl flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
+	  --inputs flow/finish.tcl flow/finish_swaps.tcl flow/finish_guard.py flow/hold_check.tcl \
+	           flow/vt_swap.tcl $(ROUTE_TCL) $(ROUTE_SDC) \
 	  --env MAIN_MODE FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS VT_SWAP_ROUNDS VT_SWAP_MAX_PCT TREE_DOMAINS \
+	        SLOW_LIBS ECO_TYPICAL_LIBS FAST_LIBS \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 	            $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
-	  -- $(OPENROAD) flow/finish.tcl
+	  -- sh -c '$(FINISH_GUARD) --input 6_4_hold --output 6_5_swap --rounds $(FINISH_SWAP_ROUNDS) \
+	              --openroad "$(OPENROAD)" && \
+	            $(OPENROAD) flow/finish.tcl && \
+	            $(FINISH_GUARD) --check --input 6_final
 
 gds: finish
 	@$(STAMP) gds --dir $(FLOW_DIR) --after finish \
