@@ -95,6 +95,76 @@ to     = ["u_pixel_mux.u_meta_b"]
 modes  = ["shift"]
 reason = "in shift the glitch-free pixel mux runs on pix_hi and pix_lo as in function, with no case analysis on its select: side B's falling-edge synchronizer u_meta_b, u_enable_b on pix_lo takes the select gated by side A's first flop and enable, so enable B rises only after enable A has fallen; u_meta_b also gates side A's request, which only side A's own synchronizer u_meta_a takes, so the structure is the two-flop synchronizer's with that cross-coupling, which a synchroniser entry does not allow"
 
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.reset_meta"]
+modes  = ["func120", "func60"]
+reason = "core reset input, asserted and released at any time, taken by the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n"]
+to     = ["u_pixel_reset_sync.reset_meta"]
+modes  = ["func120", "func60"]
+reason = "pixel reset input, asserted and released at any time, taken by the pixel domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.reset_out", "u_pixel_reset_sync.reset_out", "u_palette_bus_to_pixel.src_reset_late_n"]
+to     = ["u_core_ok_*.sync_meta", "u_pixel_ok_*.sync_meta", "u_bus_ok_*.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "each domain's reset reaches the other two through two-flop synchronizers, which clear the handshakes at both ends; synthesis merges the bus reset register bus_reset_q into the palette handshake's src_reset_late_n, an equal register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pix_sel_lo", "u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+to     = ["u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+gated_by = ["pix_sel_lo", "u_pixel_mux.u_meta_a", "u_pixel_mux.u_meta_b"]
+modes  = ["func120", "func60"]
+reason = "glitch-free pixel clock mux: each side's falling-edge synchronizer takes the select, gated by the first flop of the other side so that one enable rises only after the other has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lines.gray_q"]
+to     = ["u_line_gray_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "free-running Gray count of lines, of which one bit changes a line; the 700 ps bound keeps the bits within one core period as sampled"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pool_event", "u_tiles.online"]
+to     = ["u_status_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "store online level, and the pool event toggle, which moves again only once the bus side's sample of it has come back, so the bus side sees every move; both read by the bus side only after synchronization"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.pool_seen_q"]
+to     = ["u_pool_seen_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "pool event acknowledge, the bus side's last sample of the toggle, which the core compares with the toggle before it moves it again"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_q"]
+to     = ["u_blend_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "blend enable level, sampled by the pixel domain at each frame start"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*.req_toggle", "u_*.ack_toggle"]
+to     = ["u_*.u_req_sync.sync_meta", "u_*.u_ack_sync.sync_meta"]
+modes  = ["func120", "func60"]
+reason = "request and acknowledge toggles of the handshakes between the core, bus and pixel domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_*.held_data", "u_cmd_bus_to_core.held_back"]
+modes  = ["func120", "func60"]
+reason = "held data of the handshakes, which changes only with its toggle and is loaded on the far side once that toggle has been synchronized"
+
 # ----------------------------------------------------------------------------
 #  Scan
 # ----------------------------------------------------------------------------
