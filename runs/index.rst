@@ -29,4 +29,5 @@ Run    Commit (RTL / flow)         Stage     WNS      TNS     Hold    Overflow  
 011    673a7e5 / 5a9df19           tree      -        -       -       -         -      -            011_duty_cycle.rst
 012    673a7e5 / 53b9a15           eco       -10.4    -       +7.3    0         0      -            012_release_11_rebuild.rst
 013    c01de07 / de335c6           signoff   +1.4     0       -1.6    0         0      104,113      013_repairs_rebuild.rst
+014    c01de07 / 2a75188           eco_hold  -        -       -       -         -      -            014_shift_mends.rst
 =====  ==========================  ========  =======  ======  ======  ========  =====  ===========  ==========

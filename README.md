@@ -36,10 +36,17 @@ in shift. The mended design's layout (run 013, flow de335c6) is finished
 and streamed out, and `make signoff` on it gives **SIGNOFF FAIL** with 24
 checks passed and three items failed: scan_en has no port buffer
 (electrical), hold in shift at FF is -1.6 ps on 2 of 38,980 endpoints
-(slack), and 8 crossings in shift have no entry (crossings), each listed
-in signoff/pending with its cause (runs/013_repairs_rebuild.rst). So the
-mends are not yet on a signed-off layout. The table gives run 013's
-figures where a row names it, and release 1.0's (run 010) elsewhere.
+(slack), and 8 crossings in shift have no entry (crossings)
+(runs/013_repairs_rebuild.rst). The flow and the sign-off configuration
+now mend all three (runs/014_shift_mends.rst): the hold stage's main-mode
+pass buffers scan_en and test_mode (56160b5), finish's threshold swaps
+are read for hold in every mode and corner and keep the cells of short
+hold paths (2a75188), and the shift crossings have entries (3d10363), with
+which `signoff run --only crossings` passes on run 013's layout. The
+layout with these mends (run 014) is not built yet, so the mends are not
+on a signed-off layout, and the port buffer and shift hold rows stay in
+signoff/pending. The table gives run 013's figures where a row names it,
+and release 1.0's (run 010) elsewhere.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -47,7 +54,7 @@ figures where a row names it, and release 1.0's (run 010) elsewhere.
 | Setup, func120 / func60 / shift | WNS >= 0 at SS, TT, FF | +1.4 ps at SS in func120, the worst | 013 | met |
 | Hold | >= 0 at SS, TT, FF | -1.6 ps at FF in shift on 2 endpoints; +6.1 ps at FF in func120 and func60 | 013 | missed (signoff/pending) |
 | Slew | Liberty's 320 ps | no pin over | 010 | met |
-| Port buffers, port budgets, uncertainty, crossings, clock trees | as the locked limits | sdc, constrained, exceptions, clocks pass; port_buffers fails on scan_en | 013 | missed (signoff/pending) |
+| Port buffers, port budgets, uncertainty, crossings, clock trees | as the locked limits | sdc, constrained, exceptions, clocks pass; crossings pass with the shift entries (`--only crossings`, 3d10363); port_buffers fails on scan_en | 013 | missed (signoff/pending) |
 | Skew | 80 ps per domain, both pixel modes | clk_core 60.9, pixel 55.3, hclk 10.3 ps at SS | 013 | met |
 | Insertion delay | 350 ps clk_core, 420 ps pixel | 334.8 and 375.7 ps at SS | 013 | met |
 | Gray line-count spread | one core period (888.8 ps) | 135.3 ps at SS | 013 | met |
@@ -81,7 +88,8 @@ make ci
 runs the landing checks side by side on 15 cores (tests/ci_steps.py): the
 flow through placement, `signoff run --only lock,design,bench,coverage,mutants`,
 the model tests, the unit benches with their broken RTL copies, the formal
-check of the fetch-against-retire bounds, and on the placed database
+check of the fetch-against-retire bounds, the port buffers and the finish
+stage's hold guard on a test design (tests/flow_steps), and on the placed database
 `signoff run --early`, the scan shift simulation, the floorplan and scan
 check and the placement timing reports, and on the synthesized netlist the
 check that shift times every register (tests/constraints). `.ci/run` installs what it needs
@@ -114,12 +122,16 @@ times and stage targets are in the run records (runs/index.rst).
 ## Open items
 
 - The five mends of c01de07 and ac33638 are not on a signed-off layout:
-  run 013's sign-off fails on scan_en's port buffer, two shift hold
-  paths at FF that finish's threshold swaps broke (they check no hold in
-  shift), and 8 shift crossings without an entry, so release 1.0 with its
-  five faults is the only signed-off layout
-  (runs/013_repairs_rebuild.rst). No ECO of release 1.0's layout was made
-  for them, so no ECO script or metal patch of it exists.
+  run 013's sign-off fails on scan_en's port buffer and two shift hold
+  paths at FF, which the flow now mends from the hold stage on, and the
+  layout that does (run 014) has not been finished
+  (runs/014_shift_mends.rst). Release 1.0 with its five faults is the
+  only signed-off layout. No ECO of release 1.0's layout was made for
+  them, so no ECO script or metal patch of it exists.
+- The pixel mux's shift crossing entries are of the scheme "other", which
+  sign-off takes on their reason and does not verify: its first flops
+  also gate the other side's request, which the synchroniser scheme does
+  not allow.
 - Routing with the old wires kept stops at u_rmw.g_bank[0].data[10]/D
   (DRT-1231, an unchanged flop) on run 013's ECO layout, and the stopped
   route's wires leave violations that later routes in the same session do
@@ -130,10 +142,11 @@ times and stage targets are in the run records (runs/index.rst).
   signed off at the thread count that built it (run 013: 12).
 - Clock-mux switching on the routed netlist (`clock_mux_layout` in
   signoff/pending): every switch is clean, but the clock cells delay a fall
-  more than a rise, so the low phase at the leaves is 23 to 33 ps short at
-  SS, and the measure passes only at zero; `make signoff` exits non-zero
-  on this step. Three remedies were tried; the best, now the flow's tree,
-  halves it (runs/011_duty_cycle.rst).
+  more than a rise, so on run 013 the low phase is 12.8 ps short at the
+  pixel leaf and 7.6 ps at the core leaf at SS (release 1.0: 33.3 and
+  23.4 ps), and the measure passes only at zero; `make signoff` exits
+  non-zero on this step. Three remedies were tried; the best, now the
+  flow's tree, halves it (runs/011_duty_cycle.rst).
 - Hold at the top: the flow's three-corner ECO passes read 590 shift hold
   misses at FF that one corner a session does not see, so shift hold is
   repaired at global route and in the one-corner hold ECO only
@@ -151,7 +164,7 @@ times and stage targets are in the run records (runs/index.rst).
 - Mutants 5, 11, 12 and 23 survive the bench; by reasoning they change no
   output, and the tool's proof left them undecided
   (runs/009_port_buffers_eco.rst).
-- Size: 86,114 cells, 1.72 times the requirements' first estimate
+- Size: 86,439 cells synthesized (run 013), 1.73 times the requirements' first estimate
   (runs/001_trial_synthesis.rst, doc/plan.rst section 1).
 - The router's own checker marks 361 places on the final layout that
   sign-off's routing and DRC checks do not count
@@ -178,8 +191,10 @@ times and stage targets are in the run records (runs/index.rst).
   about -11 ps at the pixel leaf, 64 ps of clk_core skew and 329 / 384 ps
   of insertion. Run 012 (53b9a15, the tree without the mends) ended at
   the routed ECO (runs/012_release_11_rebuild.rst), and run 013, the
-  mended RTL at 12 threads, reached detailed routing with 0 violations and
-  was ended in its routed ECO (runs/013_repairs_rebuild.rst).
+  mended RTL at 12 threads, was finished and streamed out and ended in
+  SIGNOFF FAIL on three items (runs/013_repairs_rebuild.rst); run 014
+  continues it from its routed ECO with the flow's mends for them
+  (runs/014_shift_mends.rst).
 
 ## Documents
 
