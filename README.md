@@ -94,7 +94,7 @@ stage's hold guard on a test design (tests/flow_steps), and on the placed databa
 check and the placement timing reports, and on the synthesized netlist the
 check that shift times every register (tests/constraints). `.ci/run` installs what it needs
 and runs it with an empty HOME; on a clean checkout of 2a75188 it took
-39.2 minutes (11 of 11 steps passed) beside a layout run at low priority,
+39.2 minutes (11 of 11 steps passed) beside a layout run at low priority (nice 19),
 and 23.1 minutes at 78cdc02 on a faster machine of its own.
 
 ## Building the layout
